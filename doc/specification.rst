@@ -1,0 +1,477 @@
+.. ===========================================================================
+.. specification.rst: Titanite-VTX block specification
+.. ===========================================================================
+
+=============================
+Titanite-VTX specification
+=============================
+
+1. Design
+=========
+
+Titanite-VTX (``titanite_vtx``) is the adaptive primary-vertex fitter of one
+detector sector of the track-trigger processor. It takes one event of up to
+256 tracks and eight vertex seeds, fits eight vertex candidates by
+deterministic annealing over six temperature steps, and returns the vertices,
+their covariances and the per-track annealing weights. A new 256-track event
+is accepted every 7,500 core cycles or less.
+
+The fit follows the linearized method of "ATLAS FTK: a very complex custom
+super computer", section 3.2: each track is linearized once, and every
+annealing step then uses only products of stored terms with the current
+vertex.
+
+The block is one flat ASAP7 partition clocked at 850 MHz (1.176 ns) at the
+SS, 0.63 V, 100 C corner. It holds 15 SRAM macros and about 50,000 standard
+cells. Every figure in this document that rests on the typical-only SRAM
+views is an estimate.
+
+1.1 Data flow
+-------------
+
+The units are listed below in data-flow order.
+
+============  ================================================================
+Unit          Function
+============  ================================================================
+trk_rx        Track link receiver: framing, header, seeds, track beats
+lin           Linearizer: Jacobian, information matrix and vector per track
+tstore        Track store: two banks of three 256x128 macros
+lane (x2)     Residual and chi-square per candidate; weighted accumulation
+norm          Annealing weights from the eight chi-squares of a track
+solver        Fixed-point 3x3 inverse, new vertex and covariance
+sched         Event start, bank swap, six steps, hand-over, readout start
+wstore        Weight store: per lane two buffers of two 256x32 macros
+vstate        Vertex state: one 64x256 macro
+res_tx        Result link transmitter
+regs          Register port, clock-domain crossing, fit settings, status
+============  ================================================================
+
+An event is loaded into the fill bank of the track store while the previous
+event is fitted from the other bank. Each annealing step reads every track of
+the event once and broadcasts it to both lanes. Each lane holds four of the
+eight candidates (lane 0: candidates 0 to 3, lane 1: candidates 4 to 7).
+The lanes form the chi-square of the track against each of their candidates,
+the normalization unit turns the track's eight chi-squares into eight
+weights, and each lane accumulates its weighted information matrices and
+vectors. After the last track of a step, the solver inverts each candidate's
+matrix and returns the new vertices to the lanes. After six steps the result
+transmitter streams the vertices, their covariances and the final weights.
+
+2. Number formats
+=================
+
+All values are two's complement unless marked unsigned. ``Qn`` means n
+fraction bits. The length unit ``u`` is 4 um.
+
+2.1 Track fields
+----------------
+
+The following table gives the track and seed fields as they arrive on the
+link. Every field is 16 bits.
+
+==========  ========  ==========  ===================================================
+Field       Format    Unit        Meaning
+==========  ========  ==========  ===================================================
+d0          Q0        u           transverse impact parameter
+z0          Q0        u           longitudinal impact parameter
+phi         Q13       rad         azimuth at the perigee (not used by the fit)
+sin_phi     Q14       1           sine of phi
+cos_phi     Q14       1           cosine of phi
+cot_theta   Q11       1           cotangent of the polar angle
+q_pt        Q12       1/GeV       signed curvature (not used by the fit)
+w00         Q16       u^-2        weight matrix, d0 d0 term
+w01         Q16       u^-2        weight matrix, d0 z0 term
+w11         Q16       u^-2        weight matrix, z0 z0 term
+seed x,y,z  Q0        u           vertex seed
+==========  ========  ==========  ===================================================
+
+2.2 Internal and result formats
+-------------------------------
+
+The following table gives the derived quantities.
+
+============  ======  ========  ==========  =========================================
+Quantity      Bits    Format    Unit        Notes
+============  ======  ========  ==========  =========================================
+j0, j1        16      Q14       1           Jacobian row of d0
+j2, j3        16      Q11       1           Jacobian row of z0, saturating
+A terms       20      Q12       u^-2        track information matrix, saturating
+b terms       20      Q2        u^-1        track information vector, saturating
+vertex        24      Q8        u           x, y, z
+residual      20      Q4        u           saturating
+chi2          16      Q6        1           unsigned, saturating at 65,535
+weight        16      Q16       1           unsigned, 1.0 saturates to 65,535
+accumulator   48      Q28/Q18   u^-2/u^-1   A sums (Q28) and b sums (Q18)
+weight sum    24      Q16       1           unsigned
+covariance    24      Q12       u^2         six terms
+beta          16      Q16       1           unsigned, log2(e) / (2 T)
+cutoff        16      Q6        1           unsigned, chi-square units
+============  ======  ========  ==========  =========================================
+
+A seed becomes a vertex by appending eight zero fraction bits
+(``x = seed_x << 8``).
+
+2.3 Operators
+-------------
+
+The arithmetic in sections 3 to 5 is exact integer arithmetic on unbounded
+values, with these operators only:
+
+==================  ===========================================================
+Operator            Definition
+==================  ===========================================================
+``x >> n``          arithmetic shift right (floor of x / 2^n)
+``rnd(x, n)``       ``(x + 2^(n-1)) >> n``, for n of 1 or more
+``satN(x)``         x clamped to [-2^(N-1), 2^(N-1) - 1]
+``clamp(x, a, b)``  x clamped to [a, b]
+``blen(x)``         bit length of a non-negative x (0 for 0)
+``mag(x)``          ``blen(x)`` for x of 0 or more, ``blen(-x-1)`` below 0
+==================  ===========================================================
+
+3. Linearizer
+=============
+
+For each track the linearizer computes, with S = sin_phi, C = cos_phi,
+T = cot_theta, D = d0 and Z = z0:
+
+.. code-block:: text
+
+   j0 = sat16(-S)
+   j1 = C
+   j2 = sat16(rnd(-T * C, 14))
+   j3 = sat16(rnd(-T * S, 14))
+
+   J row 0 (Q14): P0 = (j0, j1, 0)
+   J row 1 (Q14): P1 = (8 * j2, 8 * j3, 16384)
+
+   for each column k of 0..2:
+       M0k = rnd(w00 * P0[k] + w01 * P1[k], 14)        Q16
+       M1k = rnd(w01 * P0[k] + w11 * P1[k], 14)        Q16
+
+   for (a, k) in (0,0) (0,1) (0,2) (1,1) (1,2) (2,2):
+       Aak = sat20(rnd(P0[a] * M0k + P1[a] * M1k, 18)) Q12
+
+   g0 = rnd(w00 * D + w01 * Z, 8)                      Q8
+   g1 = rnd(w01 * D + w11 * Z, 8)                      Q8
+   for a of 0..2:
+       ba = sat20(rnd(P0[a] * g0 + P1[a] * g1, 20))    Q2
+
+The linearizer also sets four flags. A flagged track is excluded from the
+fit: its chi-square is 65,535 against every candidate, so every weight of
+the track is 0.
+
+========  =================================================================
+Flag      Set when
+========  =================================================================
+j_sat     j2 or j3 saturated
+a_sat     any A term saturated
+b_sat     any b term saturated
+w_bad     w00 <= 0, or w11 <= 0, or w00 * w11 - w01 * w01 <= 0
+========  =================================================================
+
+3.1 Track-store row
+-------------------
+
+Each track occupies one 384-bit row of the fill bank, at the track's index
+within its event. Bits 383 to 328 are written as zero. Macro 0 of a bank
+holds bits 127:0, macro 1 bits 255:128 and macro 2 bits 383:256.
+
+=========  ========  =========  ========  =========  ========
+Bits       Field     Bits       Field     Bits       Field
+=========  ========  =========  ========  =========  ========
+15:0       j0        111:96     w00       243:224    A12
+31:16      j1        127:112    w01       263:244    A22
+47:32      j2        143:128    w11       283:264    b0
+63:48      j3        163:144    A00       303:284    b1
+79:64      d0        183:164    A01       323:304    b2
+95:80      z0        203:184    A02       324        j_sat
+                     223:204    A11       325        a_sat
+                                          326        b_sat
+                                          327        w_bad
+=========  ========  =========  ========  =========  ========
+
+4. Annealing step
+=================
+
+4.1 Residual and chi-square
+---------------------------
+
+Each lane computes, for a track and a candidate vertex (x, y, z):
+
+.. code-block:: text
+
+   r0 = sat20(rnd((d0 << 22) - (j0 * x + j1 * y), 18))                Q4
+   r1 = sat20(rnd((z0 << 19) - (j2 * x + j3 * y) - (z << 11), 15))    Q4
+   t0 = sat24(rnd(w00 * r0 + w01 * r1, 12))                           Q8
+   t1 = sat24(rnd(w01 * r0 + w11 * r1, 12))                           Q8
+   chi2 = clamp(rnd(r0 * t0 + r1 * t1, 6), 0, 65535)                  Q6
+
+If any flag of the track is set, chi2 is 65,535.
+
+4.2 Annealing weights
+---------------------
+
+The normalization unit takes the eight chi-squares chi2[k] of a track, and
+the step's cutoff ``cut`` and ``beta``, and computes weights relative to the
+smallest term so that the sum never underflows.
+
+.. code-block:: text
+
+   m = min(cut, chi2[0], ..., chi2[7])
+
+   expo(d):
+       arg = min((d * beta) >> 12, 17408)        Q10, at most 17.0
+       i = arg >> 10
+       f = arg & 1023
+       j = f >> 5
+       e = E[j] - (((E[j] - E[j+1]) * (f & 31)) >> 5)
+       return e >> i                             Q16
+
+   phi[k] = 0 if chi2[k] == 65535 else expo(chi2[k] - m)
+   phic   = expo(cut - m)
+   s      = phic + phi[0] + ... + phi[7]         65,536 to 589,824
+
+   L  = blen(s) - 1                              16 to 19
+   sn = s << (19 - L)                            2^19 to 2^20 - 1
+   y0 = R1[(sn >> 13) & 63]
+   e1 = (sn * y0) >> 20
+   y1 = (y0 * (131072 - e1)) >> 16
+   w[k] = min(65535, (phi[k] * y1) >> (L + 1))
+
+The exponential table E has 33 entries, ``E[j] = round(65536 * 2^(-j/32))``:
+
+.. code-block:: text
+
+   65536 64132 62757 61413 60097 58809 57549 56316 55109 53928 52773
+   51642 50535 49452 48393 47356 46341 45348 44376 43425 42495 41584
+   40693 39821 38968 38133 37316 36516 35734 34968 34219 33486 32768
+
+The reciprocal seed table R1 has 64 entries, ``R1[i] = (2^36 + h / 2) / h``
+(integer division) with ``h = 2^19 + i * 2^13 + 2^12``. It runs from
+``R1[0] = 130056`` to ``R1[63] = 65793``.
+
+A track whose every chi-square is saturated has m = cut, phic = 65,536 and
+weight 0 on every candidate, whatever the cutoff.
+
+4.3 Accumulation
+----------------
+
+For each candidate k of a lane, over the tracks of the step:
+
+.. code-block:: text
+
+   SA[k][ab] += w[k] * A_ab          six terms, 48 bits, Q28
+   SB[k][a]  += w[k] * b_a           three terms, 48 bits, Q18
+   SW[k]     += w[k]                 24 bits, Q16
+
+The sums start at zero in every step. They cannot overflow for 256 tracks.
+Each lane writes the track's four weights to its weight store in every step
+(section 7.2).
+
+5. Solver
+=========
+
+For each candidate the solver takes SA (six terms a00, a01, a02, a11, a12,
+a22 in that order), SB, SW, the candidate's current vertex, and the step's
+thresholds ``wsum_min`` and ``det_shift``.
+
+.. code-block:: text
+
+   sa = max(0, max(mag(SA terms)) - 23)
+   a  = SA >> sa                                   24 bits each
+
+   k00 = a11 * a22 - a12 * a12
+   k01 = a02 * a12 - a01 * a22
+   k02 = a01 * a12 - a02 * a11
+   k11 = a00 * a22 - a02 * a02
+   k12 = a01 * a02 - a00 * a12
+   k22 = a00 * a11 - a01 * a01
+   sc = max(0, max(mag(k terms)) - 23)
+   c  = k >> sc                                    24 bits each
+
+   dn = a00 * c00 + a01 * c01 + a02 * c02
+   h  = ((a00 * a11) >> 24) * a22
+
+   low_weight = SW < wsum_min
+   low_det    = dn <= 0 or h <= 0 or blen(dn) + sc + det_shift <= blen(h) + 24
+
+   ld  = blen(dn)                                  if dn > 0
+   dnn = dn >> (ld - 24) if ld >= 24 else dn << (24 - ld)
+   y0  = R2[(dnn >> 17) & 63]
+   e1  = (dnn * y0) >> 23
+   y1  = (y0 * (33554432 - e1)) >> 24
+   e2  = (dnn * y1) >> 23
+   rq  = (y1 * (33554432 - e2)) >> 24
+
+   cov_ab = shift(c_ab * rq, sa + ld - 17)         Q12, same order as SA
+
+   sb = max(0, max(mag(SB terms)) - 23)
+   q  = SB >> sb
+   u0 = c00 * q0 + c01 * q1 + c02 * q2
+   u1 = c01 * q0 + c11 * q1 + c12 * q2
+   u2 = c02 * q0 + c12 * q1 + c22 * q2
+   su = max(0, max(mag(u terms)) - 23)
+   uu = u >> su
+   v_a = shift(uu_a * rq, sa + ld + 5 - su - sb)   Q8
+
+   shift(x, n) = x >> n if n >= 0 else x << (-n)
+
+The seed table R2 has 64 entries, ``R2[i] = (2^47 + h / 2) / h`` with
+``h = 2^23 + i * 2^17 + 2^16``, from ``R2[0] = 16647160`` to
+``R2[63] = 8421505``.
+
+``overflow`` is set when any of the three vertex terms or six covariance
+terms lies outside 24 bits, or when cov00, cov11 or cov22 is 0 or less. The
+reciprocal, covariance and vertex are computed only when ``low_det`` is
+clear; otherwise ``overflow`` is clear.
+
+A candidate is singular when low_weight, low_det or overflow is set. A
+singular candidate keeps its current vertex, and its covariance is recorded
+as zero. Otherwise its vertex becomes (v0, v1, v2).
+
+6. Scheduler and throughput
+===========================
+
+6.1 Event start
+---------------
+
+An event starts when all of the following hold:
+
+1. The control register's enable bit is set.
+2. A track bank holds a completely loaded event.
+3. The weight buffer of the event's parity has been read out completely.
+4. The previous event's sixth step has ended, which is the solver's write of
+   its eighth step-6 row.
+
+At the event start the scheduler swaps banks, loads the pending fit settings
+into the shadow set if an apply is pending (section 8.3), and loads the eight
+seeds into the lanes. Events alternate in parity, starting with parity 0
+after a core reset.
+
+6.2 Steps
+---------
+
+Each of the six steps s (0 to 5) uses ``beta[s]`` and ``cut[s]`` from the
+shadow set. The scheduler reads tracks 0 to N-1 of the fit bank, one every
+four cycles. When the last track's weights have been accumulated, the solver
+processes the eight candidates and writes the new vertices into the lanes
+and the vertex-state macro. The next step's first read follows. An event of
+0 tracks runs its six steps with empty sums.
+
+The turnaround is the number of cycles from the cycle after the last
+accumulation of a step (for 0 tracks: from the step start) to the first read
+of the next step, with all eight new vertices in the lanes. It is at most
+224 cycles. After the sixth step, the turnaround ends at the solver's eighth
+write.
+
+6.3 Budget
+----------
+
+The step budget at 256 tracks is given below.
+
+=============================================  ===========
+Phase                                          Cycles
+=============================================  ===========
+issue: 256 reads, 4 cycles each                1,024
+drain: last read to last accumulation          48 at most
+turnaround                                     128 at most
+step                                           1,200 at most
+event: 6 steps and an event start of 24        7,224 at most
+=============================================  ===========
+
+7. Memories
+===========
+
+7.1 Track store
+---------------
+
+Bank 0 is macros tstore_b0_m0 to tstore_b0_m2, bank 1 is tstore_b1_m0 to
+tstore_b1_m2. The fill bank is written by the linearizer while the other
+bank is read by the fit. The banks swap at each event start. A bank is never
+written while its event is being fitted.
+
+7.2 Weight store
+----------------
+
+Each lane has two buffers (parity 0 and 1) of two 256x32 macros. Row t of
+the buffer holds the four weights of track t: macro 0 holds weights of local
+candidates 0 (bits 15:0) and 1 (bits 31:16), macro 1 those of candidates 2
+and 3. A step overwrites the rows that the previous step wrote, so at the
+end of an event the buffer holds the sixth step's weights.
+
+7.3 Vertex state
+----------------
+
+The solver writes one 256-bit record per candidate and step. The rows are
+given below.
+
+=============  ===================================================
+Rows           Contents
+=============  ===================================================
+0 to 39        steps 0 to 4: row ``8 * s + k``
+40 to 47       step 5 of events of parity 0: row ``40 + k``
+48 to 55       step 5 of events of parity 1: row ``48 + k``
+56 to 63       not written
+=============  ===================================================
+
+The vertex record is laid out as follows.
+
+=========  ======================  =========  ========================
+Bits       Field                   Bits       Field
+=========  ======================  =========  ========================
+23:0       x                       167:144    cov11
+47:24      y                       191:168    cov12
+71:48      z                       215:192    cov22
+95:72      cov00                   239:216    weight sum SW
+119:96     cov01                   255:240    status
+143:120    cov02
+=========  ======================  =========  ========================
+
+The status field holds:
+
+========  ==============================================================
+Bit       Meaning
+========  ==============================================================
+0         singular in this step
+1         low weight sum in this step
+2         determinant at or below its threshold in this step
+3         vertex or covariance overflow in this step
+13:8      bit 8 + s set when the candidate was singular in step s
+15:14     zero
+========  ==============================================================
+
+The macro has one port. In a cycle where several units use it, a solver
+write goes first, then a result-transmitter read, then a register-port read.
+
+8. Interfaces
+=============
+
+The ports, beat formats and registers are given in the interface
+description (doc/interface.rst). Section headings there are referred to by
+title.
+
+9. Resets and modes
+===================
+
+Both resets are active low and asserted asynchronously. Each clock runs at
+least three cycles while its reset is asserted. Inside each domain, the
+reset is taken through a synchronizer and one more register, so that the
+logic of the domain sees assertion and release on its own clock edge. All
+logic uses synchronous reset.
+
+A core reset alone clears the fit, both banks, the shadow, pending and
+staged settings (to their reset values), the counters and the result
+transmitter. A packet in flight on the result link is truncated: res_valid
+falls and the next packet starts with res_first. The track receiver drops
+beats until the next trk_first. While the core is in reset, trk_ready and
+res_valid are low, and a register access waits. The register-port side
+records the reset in its sticky status bit.
+
+A reset of the register port alone returns reg_ack and reg_rdata to zero
+and drops the access in progress. The core side completes the access that it
+has already started, if any, and returns its acknowledge to low before the
+register port issues a new access. The core's registers keep their values.
+
+test_mode holds both reset synchronizers released and forces scan_out low
+when it is clear. Leaving test mode requires a reset of both domains.
