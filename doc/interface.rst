@@ -117,9 +117,15 @@ beats after the last track, trk_first low     discarded while hunting
 
 A short event is fitted with the complete tracks that arrived, its result
 header carries that number as the track count, and its short flag is set.
-The dropped flag of an event's result header is set when at least one beat
-was discarded between the previous header that was taken and this event's
-header.
+An event cut after its seed beats with no complete track is a short event of
+0 tracks, and gives a packet.
+
+A beat is discarded when it gives no packet: a beat received while hunting,
+a header with N above 256, the header and seed beats of an event cut during
+its seed beats, and the first beat of an incomplete track. The dropped flag
+of an event's result header is set when at least one beat was discarded
+between the header of the previous event that gave a packet and this
+event's header. DROPPED_BEATS counts every discarded beat.
 
 3. Result link
 ==============

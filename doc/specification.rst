@@ -95,14 +95,14 @@ The following table gives the derived quantities.
 Quantity      Bits    Format    Unit        Notes
 ============  ======  ========  ==========  =========================================
 j0, j1        16      Q14       1           Jacobian row of d0
-j2, j3        16      Q11       1           Jacobian row of z0, saturating
-A terms       20      Q12       u^-2        track information matrix, saturating
-b terms       20      Q2        u^-1        track information vector, saturating
+j2, j3        16      Q12       1           Jacobian row of z0, saturating
+A terms       20      Q20       u^-2        track information matrix, saturating
+b terms       20      Q4        u^-1        track information vector, saturating
 vertex        24      Q8        u           x, y, z
 residual      20      Q4        u           saturating
 chi2          16      Q6        1           unsigned, saturating at 65,535
 weight        16      Q16       1           unsigned, 1.0 saturates to 65,535
-accumulator   48      Q28/Q18   u^-2/u^-1   A sums (Q28) and b sums (Q18)
+accumulator   48      Q36/Q20   u^-2/u^-1   A sums (Q36) and b sums (Q20)
 weight sum    24      Q16       1           unsigned
 covariance    24      Q12       u^2         six terms
 beta          16      Q16       1           unsigned, log2(e) / (2 T)
@@ -139,23 +139,28 @@ T = cot_theta, D = d0 and Z = z0:
 
    j0 = sat16(-S)
    j1 = C
-   j2 = sat16(rnd(-T * C, 14))
-   j3 = sat16(rnd(-T * S, 14))
+   j2 = sat16(rnd(-T * C, 13))
+   j3 = sat16(rnd(-T * S, 13))
 
    J row 0 (Q14): P0 = (j0, j1, 0)
-   J row 1 (Q14): P1 = (8 * j2, 8 * j3, 16384)
+   J row 1 (Q14): P1 = (4 * j2, 4 * j3, 16384)
 
    for each column k of 0..2:
        M0k = rnd(w00 * P0[k] + w01 * P1[k], 14)        Q16
        M1k = rnd(w01 * P0[k] + w11 * P1[k], 14)        Q16
 
    for (a, k) in (0,0) (0,1) (0,2) (1,1) (1,2) (2,2):
-       Aak = sat20(rnd(P0[a] * M0k + P1[a] * M1k, 18)) Q12
+       Aak = sat20(rnd(P0[a] * M0k + P1[a] * M1k, 10)) Q20
 
    g0 = rnd(w00 * D + w01 * Z, 8)                      Q8
    g1 = rnd(w01 * D + w11 * Z, 8)                      Q8
    for a of 0..2:
-       ba = sat20(rnd(P0[a] * g0 + P1[a] * g1, 20))    Q2
+       ba = sat20(rnd(P0[a] * g0 + P1[a] * g1, 18))    Q4
+
+The formats of A and b fit tracks with d0 and z0 resolutions of 6 um or
+more and cot_theta up to about 8. The fit is solved in absolute coordinates,
+so the rounding of A is multiplied by the vertex position along z, and A
+carries 20 fraction bits for that reason.
 
 The linearizer also sets four flags. A flagged track is excluded from the
 fit: its chi-square is 65,535 against every candidate, so every weight of
@@ -202,7 +207,7 @@ Each lane computes, for a track and a candidate vertex (x, y, z):
 .. code-block:: text
 
    r0 = sat20(rnd((d0 << 22) - (j0 * x + j1 * y), 18))                Q4
-   r1 = sat20(rnd((z0 << 19) - (j2 * x + j3 * y) - (z << 11), 15))    Q4
+   r1 = sat20(rnd((z0 << 20) - (j2 * x + j3 * y) - (z << 12), 16))    Q4
    t0 = sat24(rnd(w00 * r0 + w01 * r1, 12))                           Q8
    t1 = sat24(rnd(w01 * r0 + w11 * r1, 12))                           Q8
    chi2 = clamp(rnd(r0 * t0 + r1 * t1, 6), 0, 65535)                  Q6
@@ -261,8 +266,8 @@ For each candidate k of a lane, over the tracks of the step:
 
 .. code-block:: text
 
-   SA[k][ab] += w[k] * A_ab          six terms, 48 bits, Q28
-   SB[k][a]  += w[k] * b_a           three terms, 48 bits, Q18
+   SA[k][ab] += w[k] * A_ab          six terms, 48 bits, Q36
+   SB[k][a]  += w[k] * b_a           three terms, 48 bits, Q20
    SW[k]     += w[k]                 24 bits, Q16
 
 The sums start at zero in every step. They cannot overflow for 256 tracks.
@@ -304,7 +309,7 @@ thresholds ``wsum_min`` and ``det_shift``.
    e2  = (dnn * y1) >> 23
    rq  = (y1 * (33554432 - e2)) >> 24
 
-   cov_ab = shift(c_ab * rq, sa + ld - 17)         Q12, same order as SA
+   cov_ab = shift(c_ab * rq, sa + ld - 25)         Q12, same order as SA
 
    sb = max(0, max(mag(SB terms)) - 23)
    q  = SB >> sb
@@ -313,7 +318,7 @@ thresholds ``wsum_min`` and ``det_shift``.
    u2 = c02 * q0 + c12 * q1 + c22 * q2
    su = max(0, max(mag(u terms)) - 23)
    uu = u >> su
-   v_a = shift(uu_a * rq, sa + ld + 5 - su - sb)   Q8
+   v_a = shift(uu_a * rq, sa + ld - 1 - su - sb)   Q8
 
    shift(x, n) = x >> n if n >= 0 else x << (-n)
 
@@ -437,7 +442,8 @@ Bit       Meaning
 1         low weight sum in this step
 2         determinant at or below its threshold in this step
 3         vertex or covariance overflow in this step
-13:8      bit 8 + s set when the candidate was singular in step s
+13:8      bit 8 + s set when the candidate was singular in step s, for
+          the steps up to the record's own
 15:14     zero
 ========  ==============================================================
 

@@ -1,0 +1,160 @@
+.. ===========================================================================
+.. design_review.rst: review findings of the plan and their fixes
+.. ===========================================================================
+
+=============================
+Titanite-VTX design review
+=============================
+
+1. Scope
+========
+
+The plan (the specification with its floorplan and clocking) was reviewed
+against the requirements before design work, in passes that each took one
+kind of fault: ordinary operation, limits and mode changes, and budgets. A
+second reading of the plan added cases S1 to S3. Each finding below gives
+the failing case, its severity, the fix taken into the specification, and
+the test or run that covers it. The bench runs are named by their plusargs.
+
+2. Findings
+===========
+
+The findings and their fixes are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A header claiming 10 tracks followed by 6 makes the receiver take the
+       next header and tracks as tracks; framing stays lost. A core reset
+       in mid-load or mid-packet does the same on either link.
+     - serious
+     - trk_first on the header; hunting after a reset or a mismatch; short
+       and dropped flags; res_first and res_last; truncation on core reset.
+     - bench runs test=framing and test=core_reset
+   * - R2
+     - With zero thresholds a 0-track event has det = 0 and the solver
+       divides by 0; a one-track candidate has a rank-2 matrix whose
+       rounded determinant can pass.
+     - serious
+     - Singular when the weight sum is below its threshold, the relative
+       determinant is at or below 2^-det_shift (0 or less included), or a
+       result overflows; thresholds reset to non-zero values.
+     - bench run test=directed (0 tracks, one track, no tracks near)
+   * - R3
+     - A lane clock gate open only while streaming misses the seed and
+       vertex loads, so every step runs with the seeds.
+     - serious
+     - Gate enabled from event start to the sixth hand-over and during core
+       reset; weight store on the ungated tree.
+     - bench run test=workload (six steps bit-exact); four-state simulation
+       after reset
+   * - R4
+     - beta has no value at T = 0, the usual reset code; at small T the
+       exponent argument reaches about 47,000.
+     - serious
+     - The register holds beta; the argument is clamped at 17.0; legal reset
+       values; events only after the enable bit.
+     - bench runs test=registers (power-up before enable) and the beta
+       extremes
+   * - R5
+     - An event start inside a twelve-write settings update runs a mixed
+       schedule.
+     - serious
+     - Staged, pending and shadow sets; apply; generation in the header.
+     - bench run test=settings
+   * - R6
+     - The track store draws 2.8 W/mm^2; one source point per bump at 50 um
+       reads about 4.7% drop against 3%.
+     - serious
+     - Bumps at 40 um pitch or finer per rail, entered as points spread over
+       each pad on the M9 straps.
+     - ir check of the first full sign-off run (not yet run)
+   * - R7
+     - The start rule read literally allows a bank swap during step 1 or 2
+       of the running event.
+     - minor
+     - Start also requires the previous event's sixth step to have ended.
+     - bench run test=workload
+   * - R8
+     - Four 96-bit seed beats hold 16 bits a coordinate against 24-bit
+       vertices.
+     - minor
+     - Seeds are 16-bit and extended by eight zero fraction bits.
+     - bench run test=directed (0-track event)
+   * - R9
+     - Four 256x32 macros in one column need 168 um; the east arm is
+       94.5 um tall.
+     - minor
+     - Two mirrored pairs in two columns facing an 8 um channel.
+     - floorplan check
+   * - R10
+     - The plan derived a solver start interval of 4 cycles that its own
+       figures do not need.
+     - minor
+     - A start every 12 cycles or sooner (turnaround 7 I + 42).
+     - bench figure turnaround_cycles
+   * - R11
+     - A core reset during a register read can clear the held read data
+       while the register side captures it.
+     - minor
+     - The read-data hold register has no reset; an access meeting a core
+       reset takes effect before or after it; a sticky status bit.
+     - bench run test=core_reset
+   * - R12
+     - Leaving scan shift does not reset the logic, so res_valid may be
+       high with shifted data.
+     - minor
+     - Leaving test mode requires a reset of both domains.
+     - scan-shift simulation (not yet written)
+   * - R13
+     - With synchronous reset, trk_ready, res_valid and reg_ack are unknown
+       until a clock edge in reset.
+     - minor
+     - Each clock runs at least three cycles in reset.
+     - four-state simulation after reset (not yet written)
+   * - R14
+     - A cutoff at the chi-square saturation value gives a track far from
+       every candidate weight 1/9 on each.
+     - minor
+     - A saturated chi-square gives phi = 0.
+     - bench run test=directed (saturated chi-squares)
+   * - R15
+     - LANES = 3 does not divide the eight candidates.
+     - minor
+     - LANES is 2 or 4, checked at elaboration.
+     - elaboration check in the package
+   * - R16
+     - The clock path from the pin to the far corner of the east arm is
+       322 um.
+     - none shown
+     - Low-resistance layers for the tree; measured at the first tree.
+     - clock-tree stage (not yet run)
+   * - S1
+     - The next event starts while the solver still finishes the previous
+       event's sixth step; a late singular candidate then keeps a seed of
+       the next event, and a pending apply changes its thresholds.
+     - serious
+     - An event starts only after the solver's eighth step-6 write.
+     - bench runs test=workload and test=settings
+   * - S2
+     - Writes to the staged set while an apply is pending are copied at
+       the next event start, giving a set that nobody requested.
+     - serious
+     - The apply copies the staged set into a pending set, which the next
+       event start loads.
+     - bench run test=settings
+   * - S3
+     - reg_rst_n falling shortly before a write's request edge reaches the
+       address and data registers' synchronous resets at different times,
+       so the core completes a write with a corrupted address.
+     - serious
+     - Each domain's logic reset comes from a register clocked after the
+       synchronizer, so assertion is synchronous too.
+     - bench run test=reg_reset; structure of rst_sync
