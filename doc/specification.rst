@@ -157,8 +157,11 @@ T = cot_theta, D = d0 and Z = z0:
    for a of 0..2:
        ba = sat20(rnd(P0[a] * g0 + P1[a] * g1, 18))    Q4
 
-The formats of A and b fit tracks with d0 and z0 resolutions of 6 um or
-more and cot_theta up to about 8. The fit is solved in absolute coordinates,
+An A term must stay below 0.5 u^-2. The largest terms are about
+w11 * cot_theta^2, so a track is fitted only when its z0 resolution is at
+least 5.7 um times cot_theta (45 um at cot_theta 8); a finer track sets
+a_sat and is excluded. b cannot saturate without A, so b_sat is always seen
+together with a_sat. The fit is solved in absolute coordinates,
 so the rounding of A is multiplied by the vertex position along z, and A
 carries 20 fraction bits for that reason.
 
