@@ -1,0 +1,45 @@
+// ============================================================================
+// sram_64x256.sv: fakeram7_64x256 macro with registered inputs
+// ============================================================================
+
+module sram_64x256 (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [5:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata
+);
+
+  logic         ce_q;
+  logic         we_q;
+  logic [5:0]   addr_q;
+  logic [255:0] wdata_q;
+
+  // Input registers, placed beside the macro
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ce_q <= 1'b0;
+      we_q <= 1'b0;
+    end else begin
+      ce_q <= ce;
+      we_q <= we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    addr_q  <= addr;
+    wdata_q <= wdata;
+  end
+
+  fakeram7_64x256 u_macro (
+    .clk     (clk),
+    .ce_in   (ce_q),
+    .we_in   (we_q),
+    .addr_in (addr_q),
+    .wd_in   (wdata_q),
+    .rd_out  (rdata)
+  );
+
+endmodule

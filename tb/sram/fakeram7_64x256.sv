@@ -1,0 +1,30 @@
+// ============================================================================
+// fakeram7_64x256.sv: simulation model of the fakeram7_64x256 macro
+// ============================================================================
+
+// A write replaces the word. A read returns the word held before the edge.
+// After an edge with ce_in low, rd_out is unknown (random in a two-state
+// simulator).
+module fakeram7_64x256 (
+  output logic [255:0] rd_out,
+  input  logic [5:0]   addr_in,
+  input  logic         we_in,
+  input  logic [255:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [255:0] mem [0:63];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
