@@ -190,7 +190,7 @@ two registers.
 
 Addresses are byte addresses. Unlisted addresses read as zero and ignore
 writes. Reset values apply after a core reset; a register-port reset alone
-changes no register, except STATUS bit 31.
+changes no register except STATUS bit 31, which it clears.
 
 ==========  ==============  ====  ===========  ===========================================
 Address     Name            Type  Reset        Function
@@ -199,8 +199,10 @@ Address     Name            Type  Reset        Function
 0x0004      CTRL            RW    0            bit 0 enable; bit 1 apply (write 1, reads 0)
 0x0008      STATUS          RO    see 4.4      fit and settings status
 0x000C      EVENTS          RO    0            events fitted, 32 bits, wraps
-0x0010      TURNAROUND      RO    0            largest step turnaround since reset
-0x0014      INTERVAL        RO    0            cycles between the last two event starts
+0x0010      TURNAROUND      RO    0            largest step turnaround since reset, 16 bits,
+                                               saturating
+0x0014      INTERVAL        RO    0            cycles between the last two event starts;
+                                               0 until the second start
 0x0018      SHORT_EVENTS    RO    0            events ended short, saturating at 2^32 - 1
 0x001C      DROPPED_BEATS   RO    0            beats discarded, saturating at 2^32 - 1
 0x0020+4s   BETA[s]         RW    table 4.3    staged beta of step s (s = 0 to 5), 16 bits
@@ -249,6 +251,7 @@ Bits      Field
 15:8      settings generation of the shadow set
 31        core reset seen: set by every core reset, held in the register-
           port domain, cleared by a read of STATUS that returns it as 1
+          and by a register-port reset alone
 ========  ================================================================
 
 4.5 Vertex-state window
@@ -273,8 +276,8 @@ apply at the cycle of an event start             order free: the set is used by 
                                                  or by the next one, and the header's
                                                  generation tells which
 settings write while an apply is pending         staged only; the pending set is unchanged
-CTRL enable cleared during a fit                 the running and any loaded event complete;
-                                                 trk_ready falls
+CTRL enable cleared during a fit                 the running event completes; a loaded event
+                                                 waits for the bit; trk_ready falls
 solver write and result read on vertex state     solver write first; the read waits
 solver write and window read on one row          order free: old or new row
 loading a bank and the fit                       never the same bank (specification, 6.1)
