@@ -23,24 +23,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "titanite_vtx_tb",
-    "files": ["tb/titanite_vtx_tb.sv"],
+    "files": [
+      "tb/titanite_vtx_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=directed",
+      "+test=backpressure +seed=1 +gap_pct=30 +ready_pct=60",
+      "+test=backpressure +seed=2 +gap_pct=60 +ready_pct=20",
+      "+test=registers",
+      "+test=settings",
+      "+test=enable_clear",
+      "+test=core_reset",
+      "+test=port_reset",
+      "+test=framing"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/titanite_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_event", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["ATLAS FTK: a very complex custom super computer"]}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_event",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "ATLAS FTK: a very complex custom super computer"
+    ]
+  }
 }
