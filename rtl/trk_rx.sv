@@ -202,9 +202,15 @@ module trk_rx
   // These registers follow the link until their beat is taken, so that their
   // enables do not wait for trk_valid. The seeds are only read at the event
   // start, when no event is in its seed beats.
+  //
+  // Each seed slot has its own enable. Written as one part-select with a
+  // variable base, the flattened netlist reads trk_data at a negative offset,
+  // which the simulator evaluates wrongly for every slot but the first.
   always_ff @(posedge clk) begin
-    if (state == SEED) begin
-      event_seeds[96*seed_index +: 96] <= trk_data;
+    for (int s = 0; s < 4; s++) begin
+      if ((state == SEED) & (seed_index == 2'(s))) begin
+        event_seeds[96*s +: 96] <= trk_data;
+      end
     end
   end
 
