@@ -1,24 +1,6 @@
-// lane.sv: residual and chi-square of each (track, candidate) pair, and the
-// weighted accumulation of the lane's CPL candidates.
-// Specification sections 4.1 and 4.3, microarchitecture 2.4 to 2.6.
-//
-// Edge R1 registers a row (row_valid high before it); candidate c enters
-// the chi-square pipeline at edge R1 + c and leaves it at edge R7 + c
-// (chi_valid high after it):
-//
-//   R1+c  vertex of candidate c
-//   R2+c  j0 x, j1 y, j2 x, j3 y
-//   R3+c  r0, r1 (sums, rounding, saturation)
-//   R4+c  w00 r0, w01 r1, w01 r0, w11 r1
-//   R5+c  t0, t1
-//   R6+c  r0 t0, r1 t1
-//   R7+c  chi2 (65535 for a flagged track)
-//
-// Rows come at most once every 4 cycles. The A and b fields wait in a
-// first-in first-out buffer until the track's weights return (wt_valid
-// high before edge W1, which pops the buffer). Candidate c's products
-// w A and w b are formed at edge W2 + c and added at edge W3 + c, in a
-// ring of the CPL sums that turns once per track.
+// ============================================================================
+// lane.sv: residuals, chi-squares and weighted sums of a lane
+// ============================================================================
 
 module lane
   import titanite_pkg::*;
@@ -50,24 +32,26 @@ module lane
   output logic [VTX3_W-1:0]     ho_vtx
 );
 
-  // Row arrival (R1) to pop (W1): 9 edges to the last chi-square (R10),
-  // one into norm, NORM_LAT in norm, one to W1. Rows come every 4 cycles
-  // or more, so at most (SPAN - 1) / 4 + 1 rows wait.
+  // Buffer depth
+  // A row waits from R1 to W1, which is 9 edges to its last chi-square, one
+  // into norm, NORM_LAT in norm and one more. Rows come at least 4 cycles
+  // apart, so at most (SPAN - 1) / 4 + 1 rows wait.
   localparam int SPAN = 9 + 1 + NORM_LAT + 1;
   localparam int DEPTH = (SPAN + 3) / 4;
   localparam int PTR_W = $clog2(DEPTH);
   localparam int AB_W = 6 * A_W + 3 * B_W;
-  // |w A| and |w b| are below 2^35, so 256 tracks stay within 44 bits;
-  // the sums are held in SUM_W bits and sign-extended to ACC_W on ho_sa.
+  // The sums are held in 44 bits, not ACC_W, because |w A| and |w b| stay
+  // below 2^35 and an event has at most 256 tracks. They are sign-extended
+  // on ho_sa and ho_sb.
   localparam int SUM_W = 44;
 
   if (LANE < 0 || LANE >= LANES) begin : g_check
     $error("lane: LANE out of range");
   end
 
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   // Candidate vertices
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   logic [VTX3_W-1:0] vertex [CPL];
 
   always_ff @(posedge clk) begin
@@ -76,9 +60,9 @@ module lane
     end
   end
 
-  // ------------------------------------------------------------------
-  // R1: row fields; candidate sequence
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
+  // R1: row fields and candidate sequence
+  // --------------------------------------------------------------------------
   logic signed [J_W-1:0]     row_j [4];
   logic signed [FIELD_W-1:0] row_d0;
   logic signed [FIELD_W-1:0] row_z0;
@@ -103,8 +87,7 @@ module lane
     end
   end
 
-  // seq_active is high in the cycles after R1 .. R1 + CPL - 1, with
-  // seq_cand the candidate whose vertex is loaded at that edge + 1.
+  // Candidate sequence
   assign seq_next = seq_active && (seq_cand != LCAND_W'(CPL - 1));
   assign seq_index = row_valid ? '0 : seq_cand + 1'b1;
 
@@ -122,9 +105,9 @@ module lane
     end
   end
 
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   // Chi-square pipeline
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   // R1+c: vertex operands
   logic signed [VTX_W-1:0] operand_x;
   logic signed [VTX_W-1:0] operand_y;
@@ -152,7 +135,7 @@ module lane
     end
   end
 
-  // R2+c: J products; the row fields travel along
+  // R2+c: J products
   logic signed [39:0]        j_product [4];
   logic signed [FIELD_W-1:0] d0_2;
   logic signed [FIELD_W-1:0] z0_2;
@@ -176,8 +159,6 @@ module lane
   end
 
   // R3+c: residuals
-  //   r0 = sat20(((d0 << 22) - j0 x - j1 y + 2^17) >> 18)
-  //   r1 = sat20(((z0 << 20) - j2 x - j3 y - (z << 12) + 2^15) >> 16)
   logic signed [42:0]        sum_r0;
   logic signed [42:0]        sum_r1;
   logic signed [24:0]        wide_r0;
@@ -240,11 +221,11 @@ module lane
     cand_4 <= cand_3;
   end
 
-  // R5+c: t0 = sat24((w00 r0 + w01 r1 + 2^11) >> 12), t1 likewise.
-  // The saturation cannot act on a track that is not flagged: then
-  // w00 > 0, w11 > 0 and w01^2 < w00 w11, so |w01| <= 32766 and
-  // |w00 r0 + w01 r1| <= 65533 * 2^19, which gives |t| < 2^23 - 2^8.
-  // A flagged track's chi-square is 65535 whatever t is.
+  // R5+c: t0, t1
+  // The sat24 of t is left out because it cannot act. An unflagged track has
+  // w00 > 0, w11 > 0 and w01^2 < w00 w11, so |w01| <= 32766, the sum is at
+  // most 65533 * 2^19 in magnitude and |t| < 2^23.
+  // A flagged track gives 65535 whatever t is.
   logic signed [36:0]      sum_t [2];
   logic signed [T_W-1:0]   t_next [2];
   logic signed [T_W-1:0]   t_5 [2];
@@ -283,7 +264,7 @@ module lane
     cand_6 <= cand_5;
   end
 
-  // R7+c: chi2 = clamp((r0 t0 + r1 t1 + 32) >> 6, 0, 65535)
+  // R7+c: chi-square
   logic signed [44:0] sum_chi;
   logic signed [38:0] wide_chi;
   logic [CHI_W-1:0]   chi_next;
@@ -306,6 +287,7 @@ module lane
     chi_cand <= cand_6;
   end
 
+  // Valid chain
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_2 <= 1'b0;
@@ -324,9 +306,9 @@ module lane
     end
   end
 
-  // ------------------------------------------------------------------
-  // A and b buffer (pushed at R1, popped at W1)
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
+  // A and b buffer
+  // --------------------------------------------------------------------------
   logic [AB_W-1:0]  fifo_mem [DEPTH];
   logic [PTR_W-1:0] fifo_wr;
   logic [PTR_W-1:0] fifo_rd;
@@ -358,9 +340,9 @@ module lane
     end
   end
 
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   // Accumulation
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   logic [CPL:1]            acc_step;
   logic [WT_W-1:0]         mult_weight;
   logic signed [A_W-1:0]   mult_term [9];
@@ -379,7 +361,7 @@ module lane
     end
   end
 
-  // W1: weights to the weight store; operands of candidate 0
+  // W1: weight store and operands
   always_ff @(posedge clk) begin
     if (wt_valid) begin
       wst_data <= wt_data;
@@ -389,6 +371,7 @@ module lane
     end
   end
 
+  // Weight of each candidate
   always_ff @(posedge clk) begin
     if (wt_valid) begin
       mult_weight <= wt_data[WT_W-1:0];
@@ -401,6 +384,7 @@ module lane
     end
   end
 
+  // Weight-store write
   always_ff @(posedge clk) begin
     if (rst) begin
       wst_we <= 1'b0;
@@ -425,7 +409,9 @@ module lane
     acc_weight <= mult_weight;
   end
 
-  // W3+c: the ring turns by one candidate
+  // W3+c: ring update
+  // The CPL sums form a ring that turns by one candidate per product, so the
+  // adders only ever read position 0 and write position CPL-1.
   always_ff @(posedge clk) begin
     ring_turn <= |acc_step;
   end
@@ -450,9 +436,9 @@ module lane
     end
   end
 
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   // Status and hand-over
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   assign lane_busy = (fifo_count != '0) || (|acc_step) || ring_turn;
 
   always_comb begin

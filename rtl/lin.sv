@@ -1,26 +1,6 @@
-// lin.sv: linearizer. Jacobian, information matrix and vector per track.
-// Specification section 3, microarchitecture 2.1 and 2.2.
-//
-// An entry comes at most every 2 cycles, so each multiplier serves two
-// products of a track (slots a and b) and a register loaded once per track
-// holds its value for two cycles. Edge L1 registers the entry (lin_valid
-// high before it); the row leaves at edge L9 (LIN_LAT = 9).
-//
-//   L1  fields; S1 slot a: T C, T S, w00 w11, w01 w01
-//   L2  S1 slot b: w00 D, w01 Z, w01 D, w11 Z; S2 slot a: w00 j0, w00 j1,
-//       w01 j0, w01 j1
-//   L3  j2, j3, j_sat, w_bad; S2 slot b: w01 4j2, w01 4j3, w11 4j2, w11 4j3
-//   L4  g0, g1; S2 slot a kept
-//   L5  M00 M01 M10 M11, b2; S3 slot a: j0 g0, 4j2 g1
-//   L6  S3 slot b: j1 g0, 4j3 g1; S4 slot a: j0 M00, 4j2 M10, j0 M01,
-//       4j2 M11, j0 w01
-//   L7  b0; S4 slot b: j1 M01, 4j3 M11, j1 w01, 4j3 w11, 4j2 w11
-//   L8  A00, A01, b1; j0 w01 kept
-//   L9  A02, A11, A12, A22, flags, row out
-//
-// With P0 = (j0, j1, 0) and P1 = (4 j2, 4 j3, 16384): M02 = w01, M12 = w11,
-// A22 = rnd(16384 w11, 10) = 16 w11, which cannot saturate, and
-// b2 = rnd(16384 g1, 18) = (g1 + 8) >> 4, which saturates only upwards.
+// ============================================================================
+// lin.sv: linearizer, Jacobian and information per track
+// ============================================================================
 
 module lin
   import titanite_pkg::*;
@@ -42,7 +22,7 @@ module lin
     $error("lin: LIN_LAT of titanite_pkg must match the pipeline (9)");
   end
 
-  // Track fields (interface 2.2, beats 0 and 1)
+  // Track fields
   logic signed [15:0] in_d0;
   logic signed [15:0] in_z0;
   logic signed [15:0] in_sin;
@@ -72,9 +52,9 @@ module lin
     end
   end
 
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   // L1: fields
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   logic signed [15:0]  f1_d0;
   logic signed [15:0]  f1_z0;
   logic signed [15:0]  f1_sin;
@@ -101,9 +81,12 @@ module lin
     end
   end
 
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   // S1: four 16 x 16 multipliers
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
+  // Entries come at least two cycles apart, so every multiplier takes two
+  // products of a track (slots a and b) and each once-per-track register
+  // holds its value for two cycles.
   logic signed [15:0] s1_x [4];
   logic signed [15:0] s1_y [4];
   logic signed [31:0] s1_p [4];
@@ -136,9 +119,9 @@ module lin
     end
   end
 
-  // ------------------------------------------------------------------
-  // L3: j0..j3, j_sat, w_bad
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
+  // L3: Jacobian, j_sat, w_bad
+  // --------------------------------------------------------------------------
   logic signed [15:0] j0_next;
   logic signed [32:0] j2_sum;
   logic signed [32:0] j3_sum;
@@ -162,6 +145,7 @@ module lin
   assign j3_next = j3_sat ? (j3_wide[18] ? -16'sd32768 : 16'sd32767) : 16'(j3_wide);
   assign det = 33'(s1_p[2]) - 33'(s1_p[3]);
 
+  // L3 registers
   logic signed [15:0] jac3_j [4];
   logic               jac3_sat;
   logic               jac3_bad;
@@ -193,9 +177,9 @@ module lin
     end
   end
 
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   // S2: four 16 x 18 multipliers (w times P)
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   logic signed [15:0] s2_x [4];
   logic signed [17:0] s2_y [4];
   logic signed [33:0] s2_p [4];
@@ -229,9 +213,9 @@ module lin
     end
   end
 
-  // ------------------------------------------------------------------
-  // L4: g0, g1 and the kept slot-a products of S2
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
+  // L4: g0, g1, kept S2 products
+  // --------------------------------------------------------------------------
   logic signed [32:0] g0_sum;
   logic signed [32:0] g1_sum;
   logic signed [24:0] g0;
@@ -248,9 +232,9 @@ module lin
     end
   end
 
-  // ------------------------------------------------------------------
-  // L5: M00 M01 M10 M11 = rnd(keep + p, 14), b2; carried fields
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
+  // L5: M, b2 and carried fields
+  // --------------------------------------------------------------------------
   logic signed [34:0] m_sum [4];
   logic signed [19:0] m [4];
   logic signed [20:0] b2_wide;
@@ -268,6 +252,8 @@ module lin
   logic               f5_write;
   logic               f5_last;
 
+  // b2 = rnd(16384 g1, 18) = (g1 + 8) >> 4 can only overflow upwards, so the
+  // lower bound is not checked.
   assign b2_wide = 21'((26'(g1) + 26'sd8) >>> 4);
 
   always_comb begin
@@ -297,9 +283,9 @@ module lin
     end
   end
 
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   // S3: two 18 x 25 multipliers (P times g)
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   logic signed [17:0] s3_x [2];
   logic signed [24:0] s3_y [2];
   logic signed [42:0] s3_p [2];
@@ -324,7 +310,7 @@ module lin
     end
   end
 
-  // b = sat20(rnd(p0 + p1, 18))
+  // b0, b1 rounding
   logic signed [43:0] b_sum;
   logic signed [24:0] b_wide;
   logic signed [19:0] b_next;
@@ -335,9 +321,11 @@ module lin
   assign b_sat = (b_wide > 25'sd524287) || (b_wide < -25'sd524288);
   assign b_next = b_sat ? (b_wide[24] ? -20'sd524288 : 20'sd524287) : 20'(b_wide);
 
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   // S4: five 18 x 20 multipliers (P times M)
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
+  // The third terms of P0 and P1 are 0 and 16384, so M02 = w01 and M12 = w11
+  // are taken straight from the track.
   logic signed [17:0] s4_x [5];
   logic signed [19:0] s4_y [5];
   logic signed [37:0] s4_p [5];
@@ -374,7 +362,7 @@ module lin
     end
   end
 
-  // A = sat20(rnd(p + q, 10))
+  // A term rounding
   function automatic logic [20:0] a_term(input logic signed [37:0] p, input logic signed [37:0] q);
     logic signed [38:0] sum;
     logic signed [28:0] wide;
@@ -388,9 +376,9 @@ module lin
     return {1'b0, 20'(wide)};
   endfunction
 
-  // ------------------------------------------------------------------
-  // L7, L8: b0, b1, A00, A01; carried fields
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
+  // L7, L8: b0, b1, A00, A01
+  // --------------------------------------------------------------------------
   logic signed [19:0] b0_7;
   logic               b0_sat_7;
   logic signed [19:0] b2_7;
@@ -427,6 +415,7 @@ module lin
     end
   end
 
+  // L8 registers
   logic [20:0]        a00_8;
   logic [20:0]        a01_8;
   logic signed [37:0] a02_keep;
@@ -443,9 +432,9 @@ module lin
     end
   end
 
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   // L9: row out
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   logic [20:0]        a11_9;
   logic [20:0]        a12_9;
   logic [20:0]        a02_9;
@@ -456,6 +445,7 @@ module lin
   assign a11_9 = a_term(s4_p[0], s4_p[1]);
   assign a12_9 = a_term(s4_p[2], s4_p[3]);
   assign a02_9 = a_term(a02_keep, s4_p[4]);
+  // A22 = rnd(16384 w11, 10) = 16 w11 cannot saturate, so it is a shift.
   assign a22_9 = {f7_w11, 4'b0000};
   assign a_sat = a00_8[20] || a01_8[20] || a02_9[20] || a11_9[20] || a12_9[20];
   assign b_any_sat = b0_sat_7 || b1_sat_8 || b2_sat_7;
@@ -471,6 +461,7 @@ module lin
     end
   end
 
+  // Write strobes
   always_ff @(posedge clk) begin
     if (rst) begin
       fill_we <= 1'b0;

@@ -1,30 +1,6 @@
-// norm.sv: annealing weights from the eight chi-squares of a track.
-// Specification section 4.2, microarchitecture 2.5.
-//
-// The lanes deliver local candidates 0 to CPL-1 in consecutive cycles, one
-// chi-square per lane and cycle. Edge T0 registers the last one (local
-// candidate CPL-1 of lane 0); wt_valid is high after edge T0 + NORM_LAT.
-// A new track may complete every 4 cycles.
-//
-//   T0   running minimum m = min(cut, chi2[0..7]) complete
-//   T1   d = chi2 - m, kill = (chi2 == 65535); group 0 into the expo units
-//   T2   expo units: group 0 d * beta; group 1 in
-//   T3   group 0 table; group 1 d * beta; group 2 in
-//   T4   group 0 interpolation; ...
-//   T5   group 0 e >> i (phi of values 0 1 2)
-//   T6   s = phi0 + phi1 + phi2, phi 0..2 kept; group 1 phi
-//   T7   s += group 1; group 2 phi
-//   T8   s += group 2 (values 6, 7 and phic)
-//   T9   L, sn, y0 = R1[...]; final operands 0..3, copy of phi 4..7
-//   T10  e1 = sn * y0
-//   T11  y1 = (y0 << 16) - y0 * (e1 - 2^16)
-//   T12  phi 0..3 * y1; final operands 4..7
-//   T13  weights 0..3; phi 4..7 * y1
-//   T14  weights 4..7, wt_valid
-//
-// Three expo units serve the nine values (chi-squares 0..7 and the
-// cutoff) in three groups: value v = 3 g + u goes through unit u in
-// group g. The cutoff value is never killed.
+// ============================================================================
+// norm.sv: annealing weights from the chi-squares of a track
+// ============================================================================
 
 module norm
   import titanite_pkg::*;
@@ -53,12 +29,12 @@ module norm
     $error("norm: NORM_LAT of titanite_pkg must match the pipeline (14)");
   end
 
-  // E[j] - E[j+1], from the typed table E.
+  // Table step D[j] = E[j] - E[j+1]
   function automatic logic [10:0] e_step(input int j);
     return 11'(E_TABLE[j] - E_TABLE[j + 1]);
   endfunction
 
-  // Reciprocal seed table R1, computed at elaboration.
+  // Elaboration-time tables
   logic [16:0] r1_table [0:63];
   logic [16:0] e_table [0:31];
   logic [10:0] d_table [0:31];
@@ -72,9 +48,11 @@ module norm
     end
   end
 
-  // ------------------------------------------------------------------
-  // Token pipeline: token[n] is high in the cycle after edge Tn.
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
+  // Token pipeline
+  // --------------------------------------------------------------------------
+  // token[n] is high in the cycle after edge Tn. Edge T0 registers the last
+  // chi-square of a track, local candidate CPL-1 of lane 0.
   logic [LAST:0] token;
   logic          done_in;
 
@@ -90,9 +68,9 @@ module norm
 
   assign wt_valid = token[LAST];
 
-  // ------------------------------------------------------------------
-  // T0: collect the chi-squares, running minimum
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
+  // T0: chi-squares and running minimum
+  // --------------------------------------------------------------------------
   logic [CHI_W-1:0] hold [CANDS];
   logic [CHI_W-1:0] run_min;
   logic [CHI_W-1:0] min_in [LANES+1];
@@ -107,7 +85,7 @@ module norm
       min_in[l] = chi_value[CHI_W*l +: CHI_W];
     end
     min_in[LANES] = first_in ? cut : run_min;
-    // one-hot minimum by comparing every pair (lowest index wins a tie)
+    // Pairwise one-hot minimum
     for (int i = 0; i <= LANES; i++) begin
       min_sel[i] = 1'b1;
       for (int j = 0; j <= LANES; j++) begin
@@ -137,9 +115,11 @@ module norm
     end
   end
 
-  // ------------------------------------------------------------------
-  // T1: differences and kill flags; T1 to T3: expo unit operands
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
+  // T1 to T3: differences, kill flags and expo operands
+  // --------------------------------------------------------------------------
+  // Three expo units serve the nine values (eight chi-squares and the
+  // cutoff) in three groups, with value 3 g + u in unit u of group g.
   logic [CHI_W-1:0] diff [VALUES];
   logic             kill [VALUES];
   logic [CHI_W-1:0] diff_q [UNITS*(GROUPS-1)];
@@ -177,9 +157,9 @@ module norm
     end
   end
 
-  // ------------------------------------------------------------------
-  // Expo units (free running, one value per cycle each)
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
+  // Expo units (free running)
+  // --------------------------------------------------------------------------
   logic [31:0] x1_product [UNITS];
   logic [19:0] x1_arg [UNITS];
   logic        x1_kill [UNITS];
@@ -196,13 +176,14 @@ module norm
   always_comb begin
     for (int u = 0; u < UNITS; u++) begin
       x1_product[u] = unit_d[u] * beta;
-      // arg = min(arg, 17408); a killed value takes 17408 (phi = 0)
+      // Clamp the argument at 17408, where phi is already 0, and force a
+      // killed value there as well.
       if (x1_kill[u] || (x1_arg[u] > 20'd17408)) begin
         x2_arg[u] = 15'd17408;
       end else begin
         x2_arg[u] = x1_arg[u][14:0];
       end
-      // e = E[j] - ((D[j] * f) >> 5) = (32 E[j] + 31 - D[j] * f) >> 5
+      // E[j] - ((D[j] f) >> 5) is formed as (32 E[j] + 31 - D[j] f) >> 5.
       x3_sum[u] = {x2_e[u], 5'b11111} - 22'(x2_d[u] * x2_f[u]);
     end
   end
@@ -221,9 +202,9 @@ module norm
     end
   end
 
-  // ------------------------------------------------------------------
-  // T6 to T8: phi kept, sum s
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
+  // T6 to T8: phi and sum s
+  // --------------------------------------------------------------------------
   logic [16:0] phi [CANDS];
   logic [19:0] sum_s;
   logic [19:0] sum_group;
@@ -247,9 +228,10 @@ module norm
     end
   end
 
-  // ------------------------------------------------------------------
-  // T9: L = blen(s) - 1 (16 to 19), sn = s << (19 - L), y0
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
+  // T9: normalized sum and seed
+  // --------------------------------------------------------------------------
+  // L = blen(s) - 1 takes only 16 to 19, so it is held as L - 16 in two bits.
   logic [1:0]  len_s;
   logic [19:0] sn_next;
   logic [19:0] sn;
@@ -277,11 +259,11 @@ module norm
     end
   end
 
-  // ------------------------------------------------------------------
-  // T10, T11: Newton step (ranges proven over every sn)
-  //   e1 = (sn y0) >> 20 lies in 2^16 + [-508, 507]: d = bits 29:20
-  //   y1 = (y0 (2^17 - e1)) >> 16 = ((y0 << 16) - y0 d) >> 16, 65535 to 131064
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
+  // T10, T11: Newton step
+  // --------------------------------------------------------------------------
+  // For every sn, e1 = (sn y0) >> 20 lies within 2^16 + [-508, 507], so only
+  // bits 29:20 are kept as d. y1 then lies in 65535 to 131064.
   logic [36:0]        newton_e1;
   logic signed [9:0]  newton_d;
   logic signed [33:0] newton_y1;
@@ -295,11 +277,11 @@ module norm
     y1 <= newton_y1[32:16];
   end
 
-  // ------------------------------------------------------------------
-  // T9 to T14: final products phi * y1 >> (L + 1), in two halves.
-  // phi <= 65536 and y1 <= 131064 give (phi y1) >> 17 <= 65532, so the
-  // specification's min(65535, ...) never applies.
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
+  // T9 to T14: final products in two halves
+  // --------------------------------------------------------------------------
+  // The clamp at 65535 is left out because phi <= 65536 and y1 <= 131064
+  // give (phi y1) >> 17 <= 65532.
   localparam int HALF = CANDS / 2;
   logic [16:0] phi_high [HALF];
   logic [16:0] final_x [HALF];
@@ -324,6 +306,7 @@ module norm
     end
   end
 
+  // Weights
   always_comb begin
     for (int k = 0; k < HALF; k++) begin
       weight[k] = 16'(final_p[k] >> (5'd17 + 5'(len_12)));
@@ -341,6 +324,7 @@ module norm
     end
   end
 
+  // Weight row out
   always_comb begin
     for (int k = 0; k < HALF; k++) begin
       wt_data[WT_W*k +: WT_W] = weight_low[k];

@@ -1,39 +1,6 @@
-// solver.sv: fixed-point 3x3 inverse, new vertex and covariance per candidate.
-// Specification section 5, microarchitecture 2.6.
-//
-// A candidate starts every 12 cycles (cycle 0: ho_cand shows it) and is
-// written 23 cycles later (vs_we, vtx_we). Register loads are named by the
-// edge En after the candidate's cycle 0; with a 12-cycle interval a register
-// that a stage loads once per candidate holds its value for 12 cycles.
-//
-//   E1   capture ho_sa, ho_sb, ho_sw, ho_vtx
-//   E2   sa, sb: leading-one of the OR of the magnitudes
-//   E3   a = SA >> sa, q = SB >> sb; bank operands k batch 1
-//   E4   bank: k batch 1; operands k batch 2
-//   E5   bank: k batch 2; k00 k01; operands k batch 3
-//   E6   bank: k batch 3; k02 k11
-//   E7   k12 k22, hh = (a00 * a11) >> 24
-//   E8   sc: leading-one
-//   E9   c = k >> sc; operands dn and h
-//   E10  bank: dn products, h; operands u0
-//   E11  dn sum; bank u0; operands u1
-//   E12  ld, lh: leading-one; u0 sum; bank u1; operands u2
-//   E13  dnn shift and R2 seed; low_det; shift bases; u1 sum; bank u2
-//   E14  e1 = dnn * y0; u2 sum
-//   E15  y1 = (y0 << 24) - y0 * d1; su: leading-one
-//   E16  e2 = dnn * y1; uu = u >> su; vertex shift base
-//   E17  rq = (y1 << 24) - y1 * d2
-//   E18  operands f batch 1 (c * rq)
-//   E19  bank f1; operands f batch 2
-//   E20  bank f2; operands f batch 3; f1 magnitude and shift
-//   E21  bank f3; f2 magnitude and shift; f1 range check
-//   E22  f3 magnitude and shift; f2 range check
-//   E23  f3 range check, singular rule, record and vertex outputs
-//
-// Bank: four 24 x 25 signed multipliers shared by k (12 products), dn and
-// h (4), u (9) and the final products (9) at edges 4 5 6 10 11 12 13 19 20
-// 21, which are distinct modulo 12. The Newton steps use four multipliers
-// of their own (24 x 24 unsigned twice, 25 x 18 and 25 x 11 signed).
+// ============================================================================
+// solver.sv: 3x3 inverse, new vertex and covariance
+// ============================================================================
 
 module solver
   import titanite_pkg::*;
@@ -62,7 +29,7 @@ module solver
   localparam int INTERVAL = 12;
   localparam int DEPTH = 23;
 
-  // Bit length of a non-negative value given in 72 bits.
+  // Bit length
   function automatic logic [6:0] blen(input logic [71:0] x);
     logic [6:0] n;
     n = 7'd0;
@@ -74,7 +41,7 @@ module solver
     return n;
   endfunction
 
-  // Reciprocal seed table R2, computed at elaboration.
+  // Elaboration-time seed table
   logic [23:0] r2_table [0:63];
   always_comb begin
     for (int i = 0; i < 64; i++) begin
@@ -82,9 +49,12 @@ module solver
     end
   end
 
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   // Sequencing
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
+  // Edge En counts from the first cycle in which ho_cand shows a candidate.
+  // Candidates start INTERVAL cycles apart, so a register loaded once per
+  // candidate holds its value for INTERVAL cycles.
   logic                busy;
   logic [3:0]          phase;
   logic [CAND_W-1:0]   cand;
@@ -131,9 +101,10 @@ module solver
     end
   end
 
-  // ------------------------------------------------------------------
-  // E1: capture (ho_* are stable while ho_cand is)
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
+  // E1: capture
+  // --------------------------------------------------------------------------
+  // The capture runs every cycle because ho_* hold steady while ho_cand does.
   logic signed [ACC_W-1:0] sum_a [6];
   logic signed [ACC_W-1:0] sum_b [3];
   logic [SW_W-1:0]         sum_w;
@@ -152,9 +123,11 @@ module solver
     cand_in <= cand;
   end
 
-  // ------------------------------------------------------------------
-  // E2: sa, sb = max(0, max mag - 23) = blen(OR of magnitudes >> 23)
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
+  // E2: shifts sa, sb
+  // --------------------------------------------------------------------------
+  // max(0, blen(max magnitude) - 23) is taken as blen of the OR of the
+  // magnitudes, shifted right by 23.
   logic [ACC_W-1:0] magnitude_or_a;
   logic [ACC_W-1:0] magnitude_or_b;
   logic [4:0]       shift_a;
@@ -176,9 +149,9 @@ module solver
     shift_b <= 5'(blen(72'(magnitude_or_b[ACC_W-1:23])));
   end
 
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   // E3: a, q
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   logic signed [23:0] a_next [6];
   logic signed [23:0] q_next [3];
   logic signed [23:0] a [6];
@@ -200,14 +173,17 @@ module solver
     end
   end
 
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   // Multiplier bank
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
+  // The four multipliers serve k, dn and h, u and the final products at
+  // edges 4 5 6 10 11 12 13 19 20 21. These are distinct modulo INTERVAL,
+  // so two candidates never need the bank in the same cycle.
   logic signed [23:0] bank_x [4];
   logic signed [24:0] bank_y [4];
   logic signed [47:0] bank_p [4];
 
-  // Later values used by the operand selection.
+  // Operands from later stages
   logic signed [23:0] c_next [6];
   logic signed [23:0] c [6];
   logic signed [23:0] hh;
@@ -312,9 +288,9 @@ module solver
     end
   end
 
-  // ------------------------------------------------------------------
-  // E5 to E7: cofactors k = p0 - p1, p2 - p3
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
+  // E5 to E7: cofactors
+  // --------------------------------------------------------------------------
   logic signed [47:0] cofactor [6];
   logic signed [47:0] cofactor_lo;
   logic signed [47:0] cofactor_hi;
@@ -338,9 +314,9 @@ module solver
     end
   end
 
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   // E8: sc; E9: c
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   logic [47:0] magnitude_or_k;
   logic [4:0]  shift_c;
 
@@ -367,9 +343,9 @@ module solver
     end
   end
 
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   // E11: dn, h; E12 to E14: u
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   logic signed [48:0] sum3;
   logic signed [48:0] dn;
   logic signed [47:0] h;
@@ -393,9 +369,9 @@ module solver
     end
   end
 
-  // ------------------------------------------------------------------
-  // E12: ld = blen(dn), lh = blen(h)
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
+  // E12: ld, lh
+  // --------------------------------------------------------------------------
   logic [5:0] len_dn;
   logic [5:0] len_h;
 
@@ -404,9 +380,9 @@ module solver
     len_h <= 6'(blen(72'(h[46:0])));
   end
 
-  // ------------------------------------------------------------------
-  // E13: dnn, y0, low_det, shift bases, kept values
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
+  // E13: dnn, y0, low_det, shift bases
+  // --------------------------------------------------------------------------
   logic [71:0]        dn_wide;
   logic [23:0]        dnn_next;
   logic [23:0]        dnn;
@@ -435,13 +411,14 @@ module solver
       dnn <= dnn_next;
       y0 <= r2_table[dnn_next[22:17]];
       low_det <= !dn_pos || !h_pos || (det_lhs <= det_rhs);
-      // cov: n = sa + ld - 25, kept as n + 24
+      // Covariance shift n = sa + ld - 25, held as n + 24
       cov_base <= $signed({3'b000, shift_a}) + $signed({2'b00, len_dn}) - 8'sd1;
-      // vertex: n = sa + ld - 1 - su - sb, kept as n + 24 + su
+      // Vertex shift n = sa + ld - 1 - su - sb, held as n + 24 + su
       vtx_base <= $signed({3'b000, shift_a}) + $signed({2'b00, len_dn}) + 8'sd23 - $signed({3'b000, shift_b});
     end
   end
 
+  // Kept values
   always_ff @(posedge clk) begin
     if (stage[11]) begin
       low_weight <= sum_w < wsum_min;
@@ -451,12 +428,12 @@ module solver
     end
   end
 
-  // ------------------------------------------------------------------
-  // E14 to E17: Newton steps (ranges proven over every dnn)
-  //   e1 = (dnn y0) >> 23 lies in 2^24 +- 2^17: d1 = e1 - 2^24 = bits 40:23
-  //   y1 = (y0 (2^25 - e1)) >> 24 = ((y0 << 24) - y0 d1) >> 24, below 2^24
-  //   e2 - 2^24 lies in [-1009, 0]: d2 = bits 33:23
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
+  // E14 to E17: Newton steps
+  // --------------------------------------------------------------------------
+  // For every dnn, e1 = (dnn y0) >> 23 lies within 2^24 +- 2^17 and
+  // e2 - 2^24 within [-1009, 0]. Only bits 40:23 and 33:23 are kept as d1 and
+  // d2, and y1 stays below 2^24.
   logic [47:0]        newton_e1;
   logic signed [17:0] d1;
   logic signed [48:0] newton_y1;
@@ -477,9 +454,9 @@ module solver
     rq <= newton_rq[47:24];
   end
 
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   // E15: su; E16: uu, vertex shift base
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   logic [48:0]        magnitude_or_u;
   logic [4:0]         shift_u;
   logic signed [7:0]  vtx_t;
@@ -502,11 +479,12 @@ module solver
     vtx_t <= vtx_base - $signed({3'b000, shift_u});
   end
 
-  // ------------------------------------------------------------------
-  // Final products: t = n + 24 (cov or vertex), result = shift(p, n) must
-  // lie in 24 bits: p != 0 and mag(p) >= t is an overflow. The shifter
-  // takes {p, 24'b0} >>> clamp(t, 0, 71).
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
+  // Final products
+  // --------------------------------------------------------------------------
+  // Each result is shift(p, n) with t = n + 24, from the covariance or vertex
+  // base. It overflows 24 bits when p is non-zero and mag(p) >= t. The
+  // shifter takes {p, 24'b0} >>> clamp(t, 0, 71).
   logic signed [7:0]  cov_t;
   logic signed [7:0]  lane_t [4];
   logic [6:0]         lane_s [4];
@@ -545,6 +523,7 @@ module solver
     end
   end
 
+  // Range checks
   always_comb begin
     check_t[0] = stage[22] ? vtx_t : cov_t;
     check_t[1] = cov_t;
@@ -556,7 +535,7 @@ module solver
     end
   end
 
-  // E21 (f1: cov00 cov01 cov02 cov11) and E22 (f2: cov12 cov22 v0 v1)
+  // E21, E22: covariance and vertex
   logic signed [23:0] cov [6];
   logic signed [23:0] vnew [2];
   logic               ovf_f1;
@@ -579,9 +558,9 @@ module solver
     end
   end
 
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   // E23: singular rule and outputs
-  // ------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   logic        overflow;
   logic        singular;
   logic [5:0]  history [CANDS];
@@ -612,6 +591,7 @@ module solver
     end
   end
 
+  // Write strobes
   always_ff @(posedge clk) begin
     if (rst) begin
       vs_we <= 1'b0;

@@ -1,12 +1,6 @@
-"""Unit-test vectors for the datapath units, from the reference model.
-
-    python3 tests/unit/gen_vectors.py OUTDIR [unit ...]
-
-Units: solver, norm, lane, lin (all by default). Each unit gets
-OUTDIR/UNIT_in.hex (stimulus words), OUTDIR/UNIT_exp.hex (expected
-words) and OUTDIR/UNIT_n.hex (counts), read by tests/unit/tb_UNIT.sv with
-$readmemh. Everything is deterministic (fixed random seeds).
-"""
+# =============================================================================
+# gen_vectors.py: unit-test vectors from the reference model
+# =============================================================================
 
 import math
 import os
@@ -48,9 +42,9 @@ def write_count(path, values):
             f.write("%08x\n" % v)
 
 
-# ---------------------------------------------------------------------------
+# -----------------------------------------------------------------------------
 # Tracks
-# ---------------------------------------------------------------------------
+# -----------------------------------------------------------------------------
 
 def random_track(rng):
     """Any 16-bit field values, including flagged tracks."""
@@ -80,9 +74,9 @@ def corner_tracks(rng):
     return out
 
 
-# ---------------------------------------------------------------------------
+# -----------------------------------------------------------------------------
 # Solver
-# ---------------------------------------------------------------------------
+# -----------------------------------------------------------------------------
 
 SOLVER_IN_BITS = 288 + 144 + 24 + 72 + 3 + 1 + 24 + 6
 
@@ -138,7 +132,7 @@ def solver_candidate(rng, kind):
             sb = [t >> -k for t in sb]
         return sa, sb, sw
     if kind == "posdef":
-        # a random positive-definite matrix of random scale
+        # Random positive-definite matrix
         m = [[rand_signed(rng, 24) for _ in range(3)] for _ in range(3)]
         full = [[sum(m[i][k] * m[j][k] for k in range(3)) for j in range(3)]
                 for i in range(3)]
@@ -220,9 +214,9 @@ def gen_solver(outdir, events=60):
     return "solver: %d runs of 8 candidates; %s" % (counts[0], singular_seen)
 
 
-# ---------------------------------------------------------------------------
+# -----------------------------------------------------------------------------
 # norm
-# ---------------------------------------------------------------------------
+# -----------------------------------------------------------------------------
 
 NORM_IN_BITS = 8 * 16 + 16 + 16 + 4
 
@@ -292,9 +286,9 @@ def gen_norm(outdir):
     return "norm: %d tracks in %d segments" % (len(words_in), len(segments))
 
 
-# ---------------------------------------------------------------------------
+# -----------------------------------------------------------------------------
 # lane
-# ---------------------------------------------------------------------------
+# -----------------------------------------------------------------------------
 
 LANE_ROW_BITS = 328 + 64 + 4
 LANE_STEP_BITS = 4 * 72 + 16
@@ -312,8 +306,9 @@ def lane_vertex(rng, kind, center):
     raise ValueError(kind)
 
 
-# (w00, w01, w11, r0, r1): valid weights whose rounded chi-square sum is
-# negative, so that chi2 takes the clamp at 0 (found by a random search).
+# Clamp at zero
+# These (w00, w01, w11, r0, r1) are valid weights whose rounded chi-square sum
+# is negative.
 NEGATIVE_CHI = ((168, 1580, 15153, 119, -14), (1550, -6690, 28892, 238, 53),
                 (49, 1127, 26281, 824, -31), (5193, 9919, 18954, -297, 152),
                 (7531, -385, 22, 17, 351), (1293, 2298, 4100, -187, 108))
@@ -342,7 +337,8 @@ def gen_lane(outdir, steps=24):
             else:
                 tracks.append(rng.choice(corners))
         if st == 3:
-            # sin 0, cos 1, cot 0, d0 = z0 = 0: r0 = -y / 16, r1 = -z / 16
+            # With sin 0, cos 1, cot 0 and d0 = z0 = 0, the residuals are
+            # r0 = -y / 16 and r1 = -z / 16.
             vtx = [(0, -16 * c[3], -16 * c[4]) for c in NEGATIVE_CHI[:4]]
             tracks = [gc.raw_track(0, 0, 0, 16384, 0, c[0], c[1], c[2])
                       for c in NEGATIVE_CHI] + tracks[:10]
@@ -382,9 +378,9 @@ def gen_lane(outdir, steps=24):
     return "lane: %d steps, %d rows" % (steps, len(row_words))
 
 
-# ---------------------------------------------------------------------------
+# -----------------------------------------------------------------------------
 # lin
-# ---------------------------------------------------------------------------
+# -----------------------------------------------------------------------------
 
 LIN_IN_BITS = 192 + 8 + 1 + 1 + 4
 

@@ -1,13 +1,6 @@
-"""Builds and runs the datapath unit tests in Verilator.
-
-    python3 tests/unit/run_unit.py [--build DIR] [unit ...]
-
-Units: solver, norm, lane, lin (all by default). For each unit the vectors
-come from tests/unit/gen_vectors.py (reference model), the bench
-tests/unit/tb_UNIT.sv is built with verilator --binary --timing and run in
-DIR/UNIT, and its PASS or FAIL line decides. Ends with 'N passed, N failed'
-and exits non-zero on any failure.
-"""
+# =============================================================================
+# run_unit.py: builds and runs the datapath unit tests
+# =============================================================================
 
 import argparse
 import os
@@ -30,9 +23,12 @@ SOURCES = {
 
 
 def run_unit(unit, build):
+    # Vectors
     work = os.path.join(build, unit)
     os.makedirs(work, exist_ok=True)
     print(gen_vectors.UNITS[unit](work), flush=True)
+
+    # Build
     files = [os.path.join(RTL, "titanite_pkg.sv")]
     files += [os.path.join(RTL, f) for f in SOURCES[unit]]
     files.append(os.path.join(HERE, "tb_%s.sv" % unit))
@@ -46,6 +42,8 @@ def run_unit(unit, build):
     if r.returncode != 0:
         print("%s: build failed, see %s" % (unit, build_log))
         return False
+
+    # Run and verdict
     r = subprocess.run([os.path.join(work, "obj", "tb")], cwd=work,
                        stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                        text=True)

@@ -1,7 +1,7 @@
-// tb_lane.sv: steps of rows for lane 1 from lane_*.hex. The bench plays
-// norm (weights from the vectors, NORM_LAT after the fourth chi-square),
-// checks every chi-square, every weight-store write, and the sums read
-// through ho_cand as soon as lane_busy falls.
+// ============================================================================
+// tb_lane.sv: testbench of lane 1 with a norm stand-in
+// ============================================================================
+
 `timescale 1ns / 1ps
 
 module tb_lane;
@@ -51,7 +51,7 @@ module tb_lane;
   int wt_rows = 0;
   int step_first = 0;
 
-  // norm stand-in: the same timing as norm
+  // Norm stand-in with the same latency
   logic [NORM_LAT:0] tok = '0;
   logic [WROW_W-1:0] wt_reg = '0;
   assign wt_valid = tok[NORM_LAT];
@@ -65,6 +65,7 @@ module tb_lane;
     end
   end
 
+  // Chi-square and weight-store checks
   always @(posedge clk) begin
     if (chi_valid) begin
       if (chi_cand != LCAND_W'(chi_seen)) begin
@@ -96,6 +97,8 @@ module tb_lane;
     int row;
     int n;
     int gap;
+
+    // Vectors
     $readmemh("lane_steps.hex", vstep);
     $readmemh("lane_rows.hex", vrow);
     $readmemh("lane_chi.hex", vchi);
@@ -103,15 +106,20 @@ module tb_lane;
     $readmemh("lane_n.hex", vcount);
     steps = int'(vcount[0]);
     row = 0;
+
+    // Reset
     repeat (4) @(negedge clk);
     rst = 1'b0;
     @(negedge clk);
+
     for (int s = 0; s < steps; s++) begin
+      // Step start
       step_first = row;
       acc_clear = 1'b1;
       @(negedge clk);
       acc_clear = 1'b0;
-      // vertices of both lanes; this lane must take its own only
+
+      // Vertices of both lanes are sent, and the lane must keep only its own.
       for (int k = 0; k < CANDS; k++) begin
         vtx_we = 1'b1;
         vtx_cand = CAND_W'(k);
@@ -123,6 +131,8 @@ module tb_lane;
         @(negedge clk);
       end
       vtx_we = 1'b0;
+
+      // Rows
       n = int'(vstep[s][303:288]);
       for (int t = 0; t < n; t++) begin
         row_valid = 1'b1;
@@ -134,6 +144,8 @@ module tb_lane;
         row_data = '1;
         repeat (3 + gap) @(negedge clk);
       end
+
+      // Sums at hand-over
       while (lane_busy || wst_rows < row) begin
         @(negedge clk);
       end
@@ -153,6 +165,8 @@ module tb_lane;
       end
       @(negedge clk);
     end
+
+    // Verdict
     repeat (30) @(negedge clk);
     if (chi_rows != row || wst_rows != row) begin
       $display("ERROR: %0d rows sent, %0d chi rows, %0d weight rows", row, chi_rows, wst_rows);

@@ -1,5 +1,7 @@
-// tb_lin.sv: entries from lin_in.hex, two or more cycles apart; every
-// output must come LIN_LAT cycles after its entry and match lin_exp.hex.
+// ============================================================================
+// tb_lin.sv: testbench of the linearizer
+// ============================================================================
+
 `timescale 1ns / 1ps
 
 module tb_lin;
@@ -35,7 +37,8 @@ module tb_lin;
   int cycle = 0;
   int sent_cycle [0:MAX_ENTRIES-1];
 
-  // The entry due now, if any, is the oldest one not yet checked.
+  // Output check
+  // Outputs come in order, so the entry due now is the oldest one unchecked.
   always @(posedge clk) begin
     logic due;
     cycle <= cycle + 1;
@@ -59,13 +62,19 @@ module tb_lin;
 
   initial begin
     int gap;
+
+    // Vectors
     $readmemh("lin_in.hex", vin);
     $readmemh("lin_exp.hex", vexp);
     $readmemh("lin_n.hex", vcount);
     entries = int'(vcount[0]);
+
+    // Reset
     repeat (4) @(negedge clk);
     rst = 1'b0;
     @(negedge clk);
+
+    // Entries, with junk on the bus between them
     for (int e = 0; e < entries; e++) begin
       lin_valid = 1'b1;
       lin_track = vin[e][191:0];
@@ -82,6 +91,8 @@ module tb_lin;
       lin_last = 1'b1;
       repeat (1 + gap) @(negedge clk);
     end
+
+    // Verdict
     repeat (LIN_LAT + 4) @(negedge clk);
     if (errors == 0 && checked == entries) begin
       $display("PASS lin: %0d entries checked", checked);

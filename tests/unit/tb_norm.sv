@@ -1,6 +1,7 @@
-// tb_norm.sv: plays the two lanes' chi-squares of each track from
-// norm_in.hex and compares the weights with norm_exp.hex, with the fixed
-// latency NORM_LAT.
+// ============================================================================
+// tb_norm.sv: testbench of the weight normalizer
+// ============================================================================
+
 `timescale 1ns / 1ps
 
 module tb_norm;
@@ -34,6 +35,7 @@ module tb_norm;
   int cycle = 0;
   int t0 [0:MAX_TRACKS-1];
 
+  // Weight and latency check
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (wt_valid) begin
@@ -58,10 +60,14 @@ module tb_norm;
     logic [15:0] b;
     logic [15:0] ct;
     int gap;
+
+    // Vectors
     $readmemh("norm_in.hex", vin);
     $readmemh("norm_exp.hex", vexp);
     $readmemh("norm_n.hex", vcount);
     tracks = int'(vcount[0]);
+
+    // Reset
     repeat (4) @(negedge clk);
     rst = 1'b0;
     @(negedge clk);
@@ -69,6 +75,8 @@ module tb_norm;
       b = vin[t][143:128];
       ct = vin[t][159:144];
       gap = int'(vin[t][163:160]);
+
+      // beta and cut change only with no track in flight, as between steps.
       if (t == 0 || b != beta || ct != cut) begin
         chi_valid = '0;
         while (received < sent) begin
@@ -78,6 +86,8 @@ module tb_norm;
         beta = b;
         cut = ct;
       end
+
+      // Chi-squares of both lanes
       chi_valid = '0;
       repeat (gap) @(negedge clk);
       for (int c = 0; c < CPL; c++) begin
@@ -95,6 +105,8 @@ module tb_norm;
       chi_valid = '0;
       chi_value = '1;
     end
+
+    // Verdict
     while (received < sent) begin
       @(negedge clk);
     end

@@ -1,5 +1,7 @@
-// tb_solver.sv: drives the solver with runs of eight candidates from
-// solver_in.hex and compares every record with solver_exp.hex.
+// ============================================================================
+// tb_solver.sv: testbench of the solver
+// ============================================================================
+
 `timescale 1ns / 1ps
 
 module tb_solver;
@@ -54,7 +56,7 @@ module tb_solver;
     cycle <= cycle + 1;
   end
 
-  // Each candidate's first cycle on ho_cand.
+  // First cycle on ho_cand
   always @(posedge clk) begin
     if (dut.start) begin
       first_ho[ho_cand] <= cycle;
@@ -64,6 +66,8 @@ module tb_solver;
   task automatic run_one(input int r);
     int base;
     int k;
+
+    // Run settings and sums
     base = 8 * r;
     for (int i = 0; i < CANDS; i++) begin
       cur[i] = vin[base + i];
@@ -72,12 +76,16 @@ module tb_solver;
     sol_parity = vin[base][531];
     wsum_min = vin[base][555:532];
     det_shift = vin[base][561:556];
+
+    // Start
     @(negedge clk);
     sol_start = 1'b1;
     @(negedge clk);
     sol_start = 1'b0;
     start_cycle = cycle;
     writes = 0;
+
+    // Record checks
     while (writes < CANDS) begin
       @(posedge clk);
       #0.1;
@@ -112,20 +120,26 @@ module tb_solver;
         break;
       end
     end
-    // a few idle cycles between runs, varying
+
+    // Idle gap between runs
     repeat (r % 5) @(negedge clk);
   endtask
 
   initial begin
+    // Vectors
     $readmemh("solver_in.hex", vin);
     $readmemh("solver_exp.hex", vexp);
     $readmemh("solver_n.hex", vcount);
     runs = int'(vcount[0]);
+
+    // Reset and runs
     repeat (4) @(negedge clk);
     rst = 1'b0;
     for (int r = 0; r < runs; r++) begin
       run_one(r);
     end
+
+    // Verdict
     if (errors == 0) begin
       $display("PASS solver: %0d records checked", checked);
     end else begin
