@@ -66,7 +66,9 @@
       "+test=enable_clear",
       "+test=core_reset",
       "+test=port_reset",
-      "+test=framing"
+      "+test=framing",
+      "+test=lengths",
+      "+test=meet +seed=3 +ready_pct=5"
     ]
   },
   "spec": "doc/specification.rst",

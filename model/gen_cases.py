@@ -329,6 +329,166 @@ def check_directed(events):
 
 
 # -----------------------------------------------------------------------------
+# Solver bit lengths
+# -----------------------------------------------------------------------------
+
+# sigma of every track before its weights are scaled down, in u
+LENGTH_SIGMA_D = 2.0
+LENGTH_SIGMA_Z = 2.5
+
+
+def scaled_track(rng, vtx, scale_bits, ratio_bits):
+    """A track from vtx whose weight matrix is divided by 2^scale_bits after
+    quantization, and whose d0 terms (w00, w01) by a further 2^ratio_bits.
+    The first moves the sums by powers of two, the second brings the
+    information matrix towards rank one and so shortens the cofactors."""
+    phi = rng.uniform(-math.pi, math.pi)
+    cot = rng.uniform(-0.9, 0.9)
+    rho = rng.uniform(-0.3, 0.3)
+    d0, z0 = predict(vtx[0], vtx[1], vtx[2], phi, cot)
+    d0 += rng.gauss(0, LENGTH_SIGMA_D)
+    z0 += rng.gauss(0, LENGTH_SIGMA_Z)
+    trk = make_track(d0, z0, phi, cot, LENGTH_SIGMA_D, LENGTH_SIGMA_Z, rho,
+                     rng.uniform(-1, 1))
+    for key, bits in (("w00", scale_bits + ratio_bits),
+                      ("w01", scale_bits + ratio_bits),
+                      ("w11", scale_bits)):
+        if bits:
+            trk[key] = tm.rnd(trk[key], bits)
+    return trk
+
+
+# (scale bits, ratio bits, tracks) of candidates 0 to 7, one line per event
+LENGTH_PLAN = (
+    ((0, 0, 40), (1, 0, 3), (2, 0, 12), (3, 0, 5),
+     (4, 0, 24), (5, 0, 2), (6, 0, 9), (7, 0, 30)),
+    ((8, 0, 16), (9, 0, 4), (10, 0, 6), (0, 0, 2),
+     (1, 0, 28), (2, 0, 7), (3, 0, 3), (4, 0, 10)),
+    ((5, 0, 36), (6, 0, 5), (7, 0, 14), (8, 0, 3),
+     (9, 0, 20), (10, 0, 2), (0, 0, 8), (1, 0, 6)),
+    ((0, 1, 12), (1, 2, 6), (0, 3, 20), (2, 4, 4),
+     (0, 5, 9), (1, 6, 16), (0, 7, 5), (2, 8, 24)),
+    ((0, 9, 8), (1, 10, 14), (0, 11, 4), (0, 12, 30),
+     (1, 13, 6), (0, 14, 10), (2, 2, 3), (0, 6, 18)),
+    ((10, 0, 12), (9, 2, 7), (8, 3, 20), (7, 4, 4),
+     (6, 5, 9), (5, 6, 26), (4, 1, 5), (3, 8, 15)),
+)
+
+
+def length_events():
+    """Candidates 7000 u apart along z, each with its own weight scale,
+    ratio and track count."""
+    rng = random.Random(1007)
+    events = []
+    for plan in LENGTH_PLAN:
+        seeds = []
+        tracks = []
+        for k, (scale_bits, ratio_bits, count) in enumerate(plan):
+            vtx = (rng.uniform(-10, 10), rng.uniform(-10, 10),
+                   -24500.0 + 7000.0 * k + rng.uniform(-200, 200))
+            seeds.append(near_seed(rng, vtx))
+            tracks += [scaled_track(rng, vtx, scale_bits, ratio_bits)
+                       for _ in range(count)]
+        rng.shuffle(tracks)
+        events.append((seeds, tracks))
+    return events
+
+
+def solver_lengths(sa, sb):
+    """Shifts and lengths of one solve (specification, section 5): sa, sc,
+    ld, lh, sb, su, and the magnitudes of the final products against their
+    24-bit limits, as (mag, limit) pairs."""
+    sa_shift = max(0, max(tm.mag(t) for t in sa) - 23)
+    a00, a01, a02, a11, a12, a22 = [t >> sa_shift for t in sa]
+    k = (a11 * a22 - a12 * a12, a02 * a12 - a01 * a22,
+         a01 * a12 - a02 * a11, a00 * a22 - a02 * a02,
+         a01 * a02 - a00 * a12, a00 * a11 - a01 * a01)
+    sc = max(0, max(tm.mag(t) for t in k) - 23)
+    c = [t >> sc for t in k]
+    dn = a00 * c[0] + a01 * c[1] + a02 * c[2]
+    h = ((a00 * a11) >> 24) * a22
+    out = {"sa": sa_shift, "sc": sc, "ld": tm.blen(max(dn, 0)),
+           "lh": tm.blen(max(h, 0)), "sb": None, "su": None, "products": []}
+    if dn <= 0:
+        return out
+    ld = tm.blen(dn)
+    dnn = dn >> (ld - 24) if ld >= 24 else dn << (24 - ld)
+    y0 = tm.R2[(dnn >> 17) & 63]
+    e1 = (dnn * y0) >> 23
+    y1 = (y0 * (33554432 - e1)) >> 24
+    e2 = (dnn * y1) >> 23
+    rq = (y1 * (33554432 - e2)) >> 24
+    sb_shift = max(0, max(tm.mag(t) for t in sb) - 23)
+    q = [t >> sb_shift for t in sb]
+    u = (c[0] * q[0] + c[1] * q[1] + c[2] * q[2],
+         c[1] * q[0] + c[3] * q[1] + c[4] * q[2],
+         c[2] * q[0] + c[4] * q[1] + c[5] * q[2])
+    su = max(0, max(tm.mag(t) for t in u) - 23)
+    out["sb"], out["su"] = sb_shift, su
+    cov_limit = sa_shift + ld - 25 + 24
+    vtx_limit = sa_shift + ld - 1 - su - sb_shift + 24
+    out["products"] = ([(tm.mag(t * rq), cov_limit) for t in c]
+                       + [(tm.mag((t >> su) * rq), vtx_limit) for t in u])
+    return out
+
+
+def length_spread(events, settings):
+    """Values taken by each shift and length over every solve of the
+    events, and the count of final products within one bit of their limit."""
+    spread = {name: set() for name in ("sa", "sc", "ld", "lh", "sb", "su")}
+    near_limit = 0
+    for seeds, tracks in events:
+        d = tm.fit_event_detail(seeds, tracks, settings)
+        for step in range(6):
+            for k in range(8):
+                sa = [0] * 6
+                sb = [0] * 3
+                for row, w in zip(d["rows"], d["weights"][step]):
+                    for n in range(6):
+                        sa[n] += w[k] * row["a"][n]
+                    for n in range(3):
+                        sb[n] += w[k] * row["b"][n]
+                lengths = solver_lengths(sa, sb)
+                for name in spread:
+                    if lengths[name] is not None:
+                        spread[name].add(lengths[name])
+                near_limit += sum(abs(m - t) <= 1
+                                  for m, t in lengths["products"])
+    return spread, near_limit
+
+
+def check_lengths(events):
+    """Raises AssertionError unless the shifts take many values."""
+    spread, near_limit = length_spread(events, tm.default_settings())
+    need = {"sa": 14, "sc": 10, "ld": 12, "lh": 12, "sb": 12, "su": 10}
+    for name, count in need.items():
+        assert len(spread[name]) >= count, (name, sorted(spread[name]))
+    assert near_limit >= 100, near_limit
+    return spread, near_limit
+
+
+# -----------------------------------------------------------------------------
+# Packets held while the next event is solved
+# -----------------------------------------------------------------------------
+
+def meet_events():
+    """Empty and small events: an empty event is solved in about 600 cycles
+    with 48 vertex-state writes, while the packet before it is read."""
+    rng = random.Random(1008)
+    counts = (0, 2, 0, 0, 3, 0, 1, 0, 0, 4, 0, 0, 2, 0, 0, 0)
+    events = []
+    for n in counts:
+        vtx = (rng.uniform(-10, 10), rng.uniform(-10, 10),
+               rng.uniform(-20000, 20000))
+        seeds = [near_seed(rng, vtx)]
+        seeds += [(rng.randint(-200, 200), rng.randint(-200, 200),
+                   rng.randint(-30000, 30000)) for _ in range(7)]
+        tracks = [good_track(rng, vtx, sigma_u=4.0) for _ in range(n)]
+        events.append((seeds, tracks))
+    return events
+
+
+# -----------------------------------------------------------------------------
 # Case files
 # -----------------------------------------------------------------------------
 
@@ -390,7 +550,7 @@ def stream_of(events, first_number, rng=None):
 
 def case_workload():
     rng = random.Random(1001)
-    events = [physics_event(rng, 256)[0:2] for _ in range(4)]
+    events = [physics_event(rng, 256)[0:2] for _ in range(6)]
     return stream_of(events, 0x0100), tm.default_settings(), 0, False
 
 
@@ -400,6 +560,16 @@ def case_directed():
     check_directed(events)
     return (stream_of(events, 0x0200, rng),
             tm.default_settings(), 0, False)
+
+
+def case_lengths():
+    events = length_events()
+    check_lengths(events)
+    return stream_of(events, 0x0700), tm.default_settings(), 0, False
+
+
+def case_meet():
+    return stream_of(meet_events(), 0x0800), tm.default_settings(), 0, False
 
 
 def case_settings():
@@ -490,6 +660,8 @@ CASES = [
     ("beta_min", case_beta_min),
     ("beta_max", case_beta_max),
     ("framing", case_framing),
+    ("lengths", case_lengths),
+    ("meet", case_meet),
 ]
 
 GENERATED_NOTE = """\
@@ -556,6 +728,13 @@ def main():
     lines = write_all(CASES_DIR)
     if "--summary" in sys.argv:
         print("\n".join(lines))
+        spread, near_limit = length_spread(length_events(),
+                                           tm.default_settings())
+        for name, values in spread.items():
+            print("lengths   %-2s %2d values: %s" % (
+                name, len(values), " ".join(map(str, sorted(values)))))
+        print("lengths   %d final products within one bit of their limit"
+              % near_limit)
 
 
 if __name__ == "__main__":

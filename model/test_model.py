@@ -555,6 +555,38 @@ def test_directed_check_fails_on_a_bad_event():
     raise AssertionError("check_directed passed a bad event")
 
 
+def test_lengths_spread():
+    spread, near_limit = gen_cases.check_lengths(gen_cases.length_events())
+    assert min(spread["sa"]) == 0 and max(spread["sa"]) >= 14
+    assert len(spread["sc"] - {0}) >= 9 and len(spread["ld"] - {0}) >= 12
+
+
+def test_lengths_check_fails_without_scaling():
+    # the same track counts with unscaled weights
+    rng = random.Random(11)
+    events = []
+    for plan in gen_cases.LENGTH_PLAN:
+        seeds, tracks = [], []
+        for k, (_, _, count) in enumerate(plan):
+            vtx = (0.0, 0.0, -24500.0 + 7000.0 * k)
+            seeds.append(gen_cases.near_seed(rng, vtx))
+            tracks += [gen_cases.scaled_track(rng, vtx, 0, 0)
+                       for _ in range(count)]
+        events.append((seeds, tracks))
+    try:
+        gen_cases.check_lengths(events)
+    except AssertionError:
+        return
+    raise AssertionError("check_lengths passed unscaled events")
+
+
+def test_meet_case_content():
+    beats = gen_cases.read_beats(
+        os.path.join(gen_cases.CASES_DIR, "meet.trk.hex"))
+    counts = [len(e["tracks"]) for e in tm.parse_stream(beats)]
+    assert len(counts) == 16 and counts.count(0) >= 10 and max(counts) <= 4
+
+
 # -----------------------------------------------------------------------------
 # Fixed point against float64
 # -----------------------------------------------------------------------------
@@ -589,11 +621,11 @@ def test_fixed_point_close_to_float():
 
 def test_workload_close_to_float():
     events = float_fit.workload_events()
-    assert len(events) == 4
+    assert len(events) == 6
     lines, distances, weight_diff = float_fit.table(
         events, tm.default_settings(), False)
     rms = math.sqrt(sum(d * d for d in distances) / len(distances))
-    assert len(distances) == 32
+    assert len(distances) == 48
     assert rms < 10.0 and max(distances) < 20.0
     _, distances, weight_diff = float_fit.table(
         events, tm.default_settings(), True)

@@ -829,7 +829,8 @@ module titanite_vtx_tb;
     wait_results("workload");
 
     heads = header_cycle.size();
-    if (heads < 4) fail($sformatf("only %0d event headers accepted", heads));
+    if (heads < 6 || heads != work.trk_head.size())
+      fail($sformatf("%0d event headers accepted of %0d", heads, work.trk_head.size()));
     else begin
       longint mean = (header_cycle[heads - 1] - header_cycle[2]) / (heads - 3);
       $display("FIGURE cycles_per_event %0d", mean);
@@ -1200,8 +1201,9 @@ module titanite_vtx_tb;
     reg_expect(ADDR_CUT + 16'd20, 32'h0777, "CUT[5] kept through a port reset");
     reg_expect(ADDR_CTRL, 32'h1, "CTRL kept through a port reset");
 
-    // bit 31 after a port reset alone is not defined, a read clears it
+    // a port reset alone clears bit 31
     reg_read(ADDR_STATUS, status);
+    if (status[31]) fail($sformatf("STATUS bit 31 set after a port reset alone (%08h)", status));
     reg_read(ADDR_STATUS, status);
     if (status[31]) fail("STATUS bit 31 set after a read returned it");
     if (!status[0]) fail($sformatf("STATUS shows no fit after a port reset (%08h)", status));
@@ -1215,9 +1217,58 @@ module titanite_vtx_tb;
     reg_rst_n = 1'b1;
     reg_access(1'b1, ADDR_CUT + 16'd16, 32'h0444, value, 1'b0);
     reg_expect(ADDR_CUT + 16'd16, 32'h0444, "write in the first cycle after a port reset");
+    reg_read(ADDR_STATUS, status);
+    if (status[31]) fail($sformatf("STATUS bit 31 set after a port reset alone (%08h)", status));
 
     wait_results("events across port resets");
     expect_counters(2, 0, 0, 0);
+    expect_idle(0);
+
+    // 3. both resets asserted and released together: the core reset is
+    // recorded, because the port reset did not come alone
+    @(posedge reg_clk);
+    core_reset_assert();
+    reg_rst_n = 1'b0;
+    repeat (4) @(posedge reg_clk);
+    #2.5;
+    rst_n              = 1'b1;
+    reg_rst_n          = 1'b1;
+    enable_clear_known = 1'b1;
+    expect_reset_seen();
+    reg_expect(ADDR_CUT + 16'd16, 576, "CUT[4] after both resets");
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after both resets and a read");
+  endtask
+
+  // Weight scales of 2^0 to 2^-10, d0 weights down to 2^-14 of the z0
+  // weights and 2 to 40 tracks per candidate, so that the solver's shifts
+  // and lengths take many values and final terms lie near the 24-bit limit.
+  task automatic run_lengths();
+    vtx_case lengths = load_case("lengths");
+    watchdog_cycles = 60000;
+    start_up();
+    enable_core();
+    for (int e = 0; e < lengths.trk_head.size(); e++) begin
+      send_event(lengths, e);
+      expect_event(lengths, e, 0);
+    end
+    wait_results("lengths");
+    check_step_rows(packet_start.size() - 1);
+    expect_counters(events_expected, 0, 0, 0);
+    expect_idle(0);
+  endtask
+
+  // A slow res_ready holds each packet while the next, mostly empty, event
+  // is solved, so that result reads of the vertex state meet solver writes.
+  task automatic run_meet();
+    vtx_case meet = load_case("meet");
+    watchdog_cycles = 150000;
+    start_up();
+    ready_percent = ready_chance;
+    enable_core();
+    send_case(meet, 0);
+    wait_results("meet");
+    ready_percent = 100;
+    expect_counters(events_expected, 0, 0, 0);
     expect_idle(0);
   endtask
 
@@ -1260,6 +1311,8 @@ module titanite_vtx_tb;
       "core_reset":   run_core_reset();
       "port_reset":   run_port_reset();
       "framing":      run_framing();
+      "lengths":      run_lengths();
+      "meet":         run_meet();
       default:        fail({"unknown test ", test_name});
     endcase
     repeat (50) @(posedge clk);
