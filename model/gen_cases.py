@@ -394,6 +394,54 @@ def length_events():
     return events
 
 
+def shaped_track(rng, vtx, phi, phi_spread, cot_max, scale_bits, ratio_bits):
+    """A scaled track whose phi lies within phi_spread of phi and whose
+    cot_theta lies within cot_max of 0."""
+    phi += rng.uniform(-phi_spread, phi_spread)
+    cot = rng.uniform(-cot_max, cot_max)
+    d0, z0 = predict(vtx[0], vtx[1], vtx[2], phi, cot)
+    d0 += rng.gauss(0, LENGTH_SIGMA_D)
+    z0 += rng.gauss(0, LENGTH_SIGMA_Z)
+    trk = make_track(d0, z0, phi, cot, LENGTH_SIGMA_D, LENGTH_SIGMA_Z, 0.0,
+                     rng.uniform(-1, 1))
+    for key, bits in (("w00", scale_bits + ratio_bits),
+                      ("w01", scale_bits + ratio_bits),
+                      ("w11", scale_bits)):
+        if bits:
+            trk[key] = tm.rnd(trk[key], bits)
+    return trk
+
+
+# seeds whose step-5 solves reach the corners that check_shaped() counts
+SHAPED_SEEDS = (10, 33, 46, 60, 90)
+
+
+def shaped_events():
+    """Candidates 7000 u apart along z, each with tracks of a narrow phi and
+    cot_theta range and a drawn weight scale and ratio. Narrow ranges leave
+    one or two directions of the information matrix weak, so h can be 0
+    while dn is positive, and the cofactor shift sc can be small while
+    low_det stays clear."""
+    events = []
+    for seed in SHAPED_SEEDS:
+        rng = random.Random(seed)
+        seeds = []
+        tracks = []
+        for k in range(8):
+            vtx = (rng.uniform(-10, 10), rng.uniform(-10, 10),
+                   -24500.0 + 7000.0 * k + rng.uniform(-200, 200))
+            seeds.append(near_seed(rng, vtx))
+            shape = (rng.uniform(-3, 3),
+                     rng.choice((0.01, 0.03, 0.1, 0.3, 1.0, 3.0)),
+                     rng.choice((0.05, 0.2, 0.9)),
+                     rng.randint(0, 8), rng.randint(0, 12))
+            count = rng.randint(3, 16)
+            tracks += [shaped_track(rng, vtx, *shape) for _ in range(count)]
+        rng.shuffle(tracks)
+        events.append((seeds, tracks))
+    return events
+
+
 def solver_lengths(sa, sb):
     """Shifts and lengths of one solve (specification, section 5): sa, sc,
     ld, lh, sb, su, and the magnitudes of the final products against their
@@ -455,6 +503,47 @@ def length_spread(events, settings):
                 near_limit += sum(abs(m - t) <= 1
                                   for m, t in lengths["products"])
     return spread, near_limit
+
+
+def step5_sums(detail, k):
+    """SA, SB of candidate k in step 5 of an event detail."""
+    sa = [0] * 6
+    sb = [0] * 3
+    for row, w in zip(detail["rows"], detail["weights"][5]):
+        for n in range(6):
+            sa[n] += w[k] * row["a"][n]
+        for n in range(3):
+            sb[n] += w[k] * row["b"][n]
+    return sa, sb
+
+
+def shaped_corners(events, settings):
+    """Step-5 solves of the events in two corners of section 5: h of 0 with
+    dn positive, and sc below 12 with low_det clear. Both show in the
+    record's status, as (event, candidate) lists."""
+    h_zero = []
+    sc_small = []
+    for e, (seeds, tracks) in enumerate(events):
+        d = tm.fit_event_detail(seeds, tracks, settings)
+        for k in range(8):
+            sa, sb = step5_sums(d, k)
+            lengths = solver_lengths(sa, sb)
+            a = [t >> lengths["sa"] for t in sa]
+            h = ((a[0] * a[3]) >> 24) * a[5]
+            low_det = d["solves"][5][k]["low_det"]
+            if h == 0 and lengths["ld"] > 0:
+                assert low_det
+                h_zero.append((e, k))
+            if lengths["sc"] < 12 and not low_det:
+                sc_small.append((e, k))
+    return h_zero, sc_small
+
+
+def check_shaped(events):
+    h_zero, sc_small = shaped_corners(events, tm.default_settings())
+    assert len(h_zero) >= 2, h_zero
+    assert len(sc_small) >= 3, sc_small
+    return h_zero, sc_small
 
 
 def check_lengths(events):
@@ -565,7 +654,10 @@ def case_directed():
 def case_lengths():
     events = length_events()
     check_lengths(events)
-    return stream_of(events, 0x0700), tm.default_settings(), 0, False
+    shaped = shaped_events()
+    check_shaped(shaped)
+    return (stream_of(events + shaped, 0x0700), tm.default_settings(), 0,
+            False)
 
 
 def case_meet():
@@ -735,6 +827,10 @@ def main():
                 name, len(values), " ".join(map(str, sorted(values)))))
         print("lengths   %d final products within one bit of their limit"
               % near_limit)
+        h_zero, sc_small = shaped_corners(shaped_events(),
+                                          tm.default_settings())
+        print("lengths   h = 0 with dn > 0 at %s" % h_zero)
+        print("lengths   sc < 12 with low_det clear at %s" % sc_small)
 
 
 if __name__ == "__main__":

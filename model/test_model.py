@@ -494,6 +494,20 @@ def test_stream_clean_and_ignored_bits():
     assert clean[33][2] & 0xFFFF == w[0][0]
 
 
+def test_shaped_events_reach_solver_corners():
+    h_zero, sc_small = gen_cases.check_shaped(gen_cases.shaped_events())
+    for e, k in h_zero + sc_small:
+        assert 0 <= e < len(gen_cases.SHAPED_SEEDS) and 0 <= k < 8
+
+    # the bit-length plan has neither corner
+    try:
+        gen_cases.check_shaped(gen_cases.length_events())
+    except AssertionError:
+        pass
+    else:
+        raise AssertionError("check_shaped passed events without the corners")
+
+
 def test_case_files_are_current(tmp_path):
     gen_cases.write_all(str(tmp_path))
     for name in sorted(os.listdir(tmp_path)):

@@ -1242,6 +1242,8 @@ module titanite_vtx_tb;
   // Weight scales of 2^0 to 2^-10, d0 weights down to 2^-14 of the z0
   // weights and 2 to 40 tracks per candidate, so that the solver's shifts
   // and lengths take many values and final terms lie near the 24-bit limit.
+  // Five more events hold tracks of narrow phi and cot_theta ranges, which
+  // give h of 0 with dn positive, and a cofactor shift below 12.
   task automatic run_lengths();
     vtx_case lengths = load_case("lengths");
     watchdog_cycles = 60000;
