@@ -46,3 +46,86 @@ reason = "asynchronous resets, asserted asynchronously and released through a sy
 scheme = "static"
 from   = ["test_mode"]
 reason = "static pin, held for the whole of a test session"
+
+# Power
+
+[power]
+# The chip's bump array on the M9 mesh, four points under each 16 um pad,
+# as flow/bumps.tcl gives them for the current outline (make bumps).
+sources.VDD = [
+  ["M9", 16.080, 14.000], ["M9", 16.080, 18.000], ["M9", 16.080, 22.000], ["M9", 16.080, 26.000],
+  ["M9", 16.080, 54.000], ["M9", 16.080, 58.000], ["M9", 16.080, 62.000], ["M9", 16.080, 66.000],
+  ["M9", 16.080, 94.000], ["M9", 16.080, 98.000], ["M9", 16.080, 102.000], ["M9", 16.080, 106.000],
+  ["M9", 16.080, 134.000], ["M9", 16.080, 138.000], ["M9", 16.080, 142.000], ["M9", 16.080, 146.000],
+  ["M9", 16.080, 174.000], ["M9", 16.080, 178.000], ["M9", 16.080, 182.000], ["M9", 16.080, 186.000],
+  ["M9", 56.080, 14.000], ["M9", 56.080, 18.000], ["M9", 56.080, 22.000], ["M9", 56.080, 26.000],
+  ["M9", 56.080, 54.000], ["M9", 56.080, 58.000], ["M9", 56.080, 62.000], ["M9", 56.080, 66.000],
+  ["M9", 56.080, 94.000], ["M9", 56.080, 98.000], ["M9", 56.080, 102.000], ["M9", 56.080, 106.000],
+  ["M9", 56.080, 134.000], ["M9", 56.080, 138.000], ["M9", 56.080, 142.000], ["M9", 56.080, 146.000],
+  ["M9", 56.080, 174.000], ["M9", 56.080, 178.000], ["M9", 56.080, 182.000], ["M9", 56.080, 186.000],
+  ["M9", 96.080, 14.000], ["M9", 96.080, 18.000], ["M9", 96.080, 22.000], ["M9", 96.080, 26.000],
+  ["M9", 96.080, 54.000], ["M9", 96.080, 58.000], ["M9", 96.080, 62.000], ["M9", 96.080, 66.000],
+  ["M9", 96.080, 94.000], ["M9", 96.080, 98.000], ["M9", 96.080, 102.000], ["M9", 96.080, 106.000],
+  ["M9", 96.080, 134.000], ["M9", 96.080, 138.000], ["M9", 96.080, 142.000], ["M9", 96.080, 146.000],
+  ["M9", 96.080, 174.000], ["M9", 96.080, 178.000], ["M9", 96.080, 182.000], ["M9", 96.080, 186.000],
+  ["M9", 136.080, 14.000], ["M9", 136.080, 18.000], ["M9", 136.080, 22.000], ["M9", 136.080, 26.000],
+  ["M9", 136.080, 54.000], ["M9", 136.080, 58.000], ["M9", 136.080, 62.000], ["M9", 136.080, 66.000],
+  ["M9", 136.080, 94.000], ["M9", 136.080, 98.000], ["M9", 136.080, 102.000], ["M9", 136.080, 106.000],
+  ["M9", 136.080, 134.000], ["M9", 136.080, 138.000], ["M9", 136.080, 142.000], ["M9", 136.080, 146.000],
+  ["M9", 136.080, 174.000], ["M9", 136.080, 178.000], ["M9", 136.080, 182.000], ["M9", 136.080, 186.000],
+  ["M9", 176.080, 14.000], ["M9", 176.080, 18.000], ["M9", 176.080, 22.000], ["M9", 176.080, 26.000],
+  ["M9", 176.080, 54.000], ["M9", 176.080, 58.000], ["M9", 176.080, 62.000], ["M9", 176.080, 66.000],
+  ["M9", 176.080, 94.000], ["M9", 176.080, 98.000], ["M9", 176.080, 102.000], ["M9", 176.080, 106.000],
+  ["M9", 176.080, 134.000], ["M9", 176.080, 138.000], ["M9", 176.080, 142.000], ["M9", 176.080, 146.000],
+  ["M9", 176.080, 174.000], ["M9", 176.080, 178.000], ["M9", 176.080, 182.000], ["M9", 176.080, 186.000],
+  ["M9", 216.080, 14.000], ["M9", 216.080, 18.000], ["M9", 216.080, 22.000], ["M9", 216.080, 26.000],
+  ["M9", 216.080, 54.000], ["M9", 216.080, 58.000], ["M9", 216.080, 62.000], ["M9", 216.080, 66.000],
+  ["M9", 216.080, 94.000], ["M9", 216.080, 98.000], ["M9", 216.080, 102.000], ["M9", 216.080, 106.000],
+  ["M9", 256.080, 14.000], ["M9", 256.080, 18.000], ["M9", 256.080, 22.000], ["M9", 256.080, 26.000],
+  ["M9", 256.080, 54.000], ["M9", 256.080, 58.000], ["M9", 256.080, 62.000], ["M9", 256.080, 66.000],
+  ["M9", 256.080, 94.000], ["M9", 256.080, 98.000], ["M9", 256.080, 102.000], ["M9", 256.080, 106.000],
+]
+sources.VSS = [
+  ["M9", 26.080, 34.000], ["M9", 26.080, 38.000], ["M9", 26.080, 42.000], ["M9", 26.080, 46.000],
+  ["M9", 26.080, 74.000], ["M9", 26.080, 78.000], ["M9", 26.080, 82.000], ["M9", 26.080, 86.000],
+  ["M9", 26.080, 114.000], ["M9", 26.080, 118.000], ["M9", 26.080, 122.000], ["M9", 26.080, 126.000],
+  ["M9", 26.080, 154.000], ["M9", 26.080, 158.000], ["M9", 26.080, 162.000], ["M9", 26.080, 166.000],
+  ["M9", 26.080, 194.000], ["M9", 26.080, 198.000], ["M9", 26.080, 202.000], ["M9", 26.080, 206.000],
+  ["M9", 66.080, 34.000], ["M9", 66.080, 38.000], ["M9", 66.080, 42.000], ["M9", 66.080, 46.000],
+  ["M9", 66.080, 74.000], ["M9", 66.080, 78.000], ["M9", 66.080, 82.000], ["M9", 66.080, 86.000],
+  ["M9", 66.080, 114.000], ["M9", 66.080, 118.000], ["M9", 66.080, 122.000], ["M9", 66.080, 126.000],
+  ["M9", 66.080, 154.000], ["M9", 66.080, 158.000], ["M9", 66.080, 162.000], ["M9", 66.080, 166.000],
+  ["M9", 66.080, 194.000], ["M9", 66.080, 198.000], ["M9", 66.080, 202.000], ["M9", 66.080, 206.000],
+  ["M9", 106.080, 34.000], ["M9", 106.080, 38.000], ["M9", 106.080, 42.000], ["M9", 106.080, 46.000],
+  ["M9", 106.080, 74.000], ["M9", 106.080, 78.000], ["M9", 106.080, 82.000], ["M9", 106.080, 86.000],
+  ["M9", 106.080, 114.000], ["M9", 106.080, 118.000], ["M9", 106.080, 122.000], ["M9", 106.080, 126.000],
+  ["M9", 106.080, 154.000], ["M9", 106.080, 158.000], ["M9", 106.080, 162.000], ["M9", 106.080, 166.000],
+  ["M9", 106.080, 194.000], ["M9", 106.080, 198.000], ["M9", 106.080, 202.000], ["M9", 106.080, 206.000],
+  ["M9", 146.080, 34.000], ["M9", 146.080, 38.000], ["M9", 146.080, 42.000], ["M9", 146.080, 46.000],
+  ["M9", 146.080, 74.000], ["M9", 146.080, 78.000], ["M9", 146.080, 82.000], ["M9", 146.080, 86.000],
+  ["M9", 146.080, 114.000], ["M9", 146.080, 118.000], ["M9", 146.080, 122.000], ["M9", 146.080, 126.000],
+  ["M9", 146.080, 154.000], ["M9", 146.080, 158.000], ["M9", 146.080, 162.000], ["M9", 146.080, 166.000],
+  ["M9", 146.080, 194.000], ["M9", 146.080, 198.000], ["M9", 146.080, 202.000], ["M9", 146.080, 206.000],
+  ["M9", 186.080, 34.000], ["M9", 186.080, 38.000], ["M9", 186.080, 42.000], ["M9", 186.080, 46.000],
+  ["M9", 186.080, 74.000], ["M9", 186.080, 78.000], ["M9", 186.080, 82.000], ["M9", 186.080, 86.000],
+  ["M9", 186.080, 114.000], ["M9", 186.080, 118.000], ["M9", 186.080, 122.000], ["M9", 186.080, 126.000],
+  ["M9", 186.080, 154.000], ["M9", 186.080, 158.000], ["M9", 186.080, 162.000], ["M9", 186.080, 166.000],
+  ["M9", 186.080, 194.000], ["M9", 186.080, 198.000], ["M9", 186.080, 202.000], ["M9", 186.080, 206.000],
+  ["M9", 226.080, 34.000], ["M9", 226.080, 38.000], ["M9", 226.080, 42.000], ["M9", 226.080, 46.000],
+  ["M9", 226.080, 74.000], ["M9", 226.080, 78.000], ["M9", 226.080, 82.000], ["M9", 226.080, 86.000],
+  ["M9", 266.080, 34.000], ["M9", 266.080, 38.000], ["M9", 266.080, 42.000], ["M9", 266.080, 46.000],
+  ["M9", 266.080, 74.000], ["M9", 266.080, 78.000], ["M9", 266.080, 82.000], ["M9", 266.080, 86.000],
+]
+
+# Scan
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and the scan output gates are added after synthesis"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from reg_clk to clk"

@@ -1,0 +1,109 @@
+# ===========================================================================
+# Makefile: synthesis and layout of titanite_vtx up to placement
+# ===========================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD        ?= build/flow
+PYTHON       ?= python3
+
+include tools/tools.mk
+
+TOP      := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["top"])')
+SOURCES  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC      := constraints/func.sdc constraints/common.sdc
+FLOW_SDC := constraints/flow.sdc $(SDC)
+FLOW     := flow/config.tcl flow/libraries.tcl flow/report.tcl
+
+.PHONY: all synth floorplan place bumps early-def ci-flow check-floorplan check-floorplan-bad clean FORCE
+all: place
+
+# ---------------------------------------------------------------------------
+# Content keys: a stage reruns when the text of one of its inputs changes,
+# not when a file is merely touched.
+# ---------------------------------------------------------------------------
+KEYS := $(BUILD)/keys
+
+define content_key
+$(KEYS)/$(1): FORCE $(4)
+	@mkdir -p $$(@D)
+	@{ echo "$(2)"; sha256sum $(3); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "key: $(1) changed"; fi
+endef
+
+$(eval $(call content_key,synth,$(SYNTH_VERSION),design.json $(SOURCES) tools/synth.tcl $(SDC)))
+$(eval $(call content_key,floorplan,$(PNR_VERSION),$(BUILD)/1_synth.v $(FLOW) $(FLOW_SDC) \
+  flow/floorplan.tcl flow/macros.tcl flow/slivers.tcl flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl,$(BUILD)/1_synth.v))
+$(eval $(call content_key,place_gp,$(PNR_VERSION),$(BUILD)/2_floorplan.odb $(FLOW) $(FLOW_SDC) \
+  flow/place_global.tcl flow/scan_stitch.tcl,$(BUILD)/2_floorplan.odb))
+$(eval $(call content_key,place_dp,$(PNR_VERSION),$(BUILD)/3_1_place_gp.odb $(FLOW) $(FLOW_SDC) \
+  flow/place_detail.tcl,$(BUILD)/3_1_place_gp.odb))
+
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+synth: $(BUILD)/1_synth.v
+$(BUILD)/1_synth.v: $(KEYS)/synth
+	@mkdir -p $(BUILD)/logs
+	/usr/bin/time -f "1_synth: %e s, %M KB" -o $(BUILD)/logs/1_synth.time \
+	  $(SYNTH) $(BUILD) $(TOP) $(SOURCES) > $(BUILD)/logs/1_synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/1_synth.log; exit 1; }
+	@cat $(BUILD)/logs/1_synth.time
+	@grep -h "cells" $(BUILD)/reports/synth_results.txt $(BUILD)/reports/synth_cells.txt | head -3
+
+floorplan: $(BUILD)/2_floorplan.odb
+$(BUILD)/2_floorplan.odb: $(KEYS)/floorplan
+	$(call run_stage,flow/floorplan.tcl,2_floorplan)
+
+place: $(BUILD)/3_2_place_dp.odb
+$(BUILD)/3_1_place_gp.odb: $(KEYS)/place_gp
+	$(call run_stage,flow/place_global.tcl,3_1_place_gp)
+$(BUILD)/3_2_place_dp.odb: $(KEYS)/place_dp
+	$(call run_stage,flow/place_detail.tcl,3_2_place_dp)
+
+# A layout stage: its log, wall time and peak memory.
+define run_stage
+	@mkdir -p $(BUILD)/logs
+	/usr/bin/time -f "$(2): %e s, %M KB" -o $(BUILD)/logs/$(2).time $(PNR) $(1) > $(BUILD)/logs/$(2).log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/$(2).log; exit 1; }
+	@cat $(BUILD)/logs/$(2).time
+endef
+
+# Supply feed points of the bump array, for the sign-off configuration.
+bumps: $(BUILD)/2_floorplan.odb
+	$(PNR) flow/bumps.tcl > $(BUILD)/logs/bumps.log 2>&1 || { tail -20 $(BUILD)/logs/bumps.log; exit 1; }
+	@grep "^bumps:" $(BUILD)/logs/bumps.log
+
+# The placed DEF for the early sign-off run.
+early-def: $(BUILD)/3_2_place_dp.odb
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+check-floorplan: $(BUILD)/3_2_place_dp.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/3_2_place_dp.def --config flow/config.tcl \
+	  --chains $(BUILD)/scan_chains.txt --platform $(PLATFORM_DIR)
+
+# The check must fail on a layout whose trk_valid pin was moved to the south
+# edge.
+check-floorplan-bad: $(BUILD)/3_2_place_dp.odb
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  text = re.sub(r"(- trk_valid \+ NET .*?\+ FIXED \( )-?\d+ -?\d+", r"\g<1>50000 120", text, count=1, flags=re.S); \
+	  open(sys.argv[2], "w").write(text)' $(BUILD)/3_2_place_dp.def $(BUILD)/bad_pin.def
+	@if $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/bad_pin.def --config flow/config.tcl \
+	  --chains $(BUILD)/scan_chains.txt --platform $(PLATFORM_DIR) > $(BUILD)/logs/bad_pin.log; then \
+	  cat $(BUILD)/logs/bad_pin.log; echo "check-floorplan-bad: the moved pin was not found"; exit 1; fi
+	@grep "FAIL pins: trk_valid" $(BUILD)/logs/bad_pin.log
+	@tail -1 $(BUILD)/logs/bad_pin.log
+	@echo "check-floorplan-bad: the check failed, as it must"
+
+ci-flow: $(BUILD)/3_1_place_gp.odb
+	$(PNR) flow/checks.tcl > $(BUILD)/logs/checks.log 2>&1 || { tail -30 $(BUILD)/logs/checks.log; exit 1; }
+	@if grep -q "$(PNR_SDC_WARNING)" $(BUILD)/logs/checks.log; then \
+	  grep "$(PNR_SDC_WARNING)" $(BUILD)/logs/checks.log; echo "ci-flow: the constraints name what the design lacks"; exit 1; fi
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/3_1_place_gp.def --config flow/config.tcl \
+	  --chains $(BUILD)/scan_chains.txt --platform $(PLATFORM_DIR) --stage global
+	@echo "ci-flow: passed"
+
+clean:
+	rm -rf $(BUILD)/keys $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.v $(BUILD)/reports $(BUILD)/logs

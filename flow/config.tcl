@@ -1,0 +1,94 @@
+# ===========================================================================
+# config.tcl: layout settings of titanite_vtx
+# ===========================================================================
+
+set design_top        titanite_vtx
+set platform          $::env(PLATFORM_DIR)
+set results           $::env(RESULTS_DIR)
+
+# ---------------------------------------------------------------------------
+# Run
+# ---------------------------------------------------------------------------
+set threads           8
+set place_seed        1
+
+# ---------------------------------------------------------------------------
+# Libraries: slow corner, SS 0.63 V 100 C
+# ---------------------------------------------------------------------------
+set tech_lef          $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs         [lmap vt {R L SL} { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set sram_cells        {fakeram_256x128 fakeram7_256x32 fakeram7_64x256}
+set slow_libs         {}
+foreach vt {R L SL} {
+  foreach group {INVBUF_%sVT_SS_nldm_220122.lib.gz SIMPLE_%sVT_SS_nldm_211120.lib.gz
+                 AO_%sVT_SS_nldm_211120.lib.gz OA_%sVT_SS_nldm_211120.lib.gz
+                 SEQ_%sVT_SS_nldm_220123.lib} {
+    lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+  }
+}
+set dont_use          {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# The outline is a 4:3 rectangle less its north-east corner, a third of the
+# width by half the height. Its size gives the starting utilization over the
+# L. All region edges below are those of the plan's 252 um wide outline and
+# are scaled to the real width.
+set start_utilization 0.53
+set aspect            0.75
+set plan_width        252.0
+set core_margin       1.08
+set site              asap7sc7p5t
+set tap_cell          TAPCELL_ASAP7_75t_R
+set tap_distance      25
+set row_halo          {1.08 0.54}
+set notch_gap         0.1
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+# Each query gives the master and an instance-name pattern whose groups number
+# the bank, or the lane and buffer, and the macro within it.
+set tstore_query      {fakeram_256x128 {bank(\d)_m(\d)}}
+set wstore_query      {fakeram7_256x32 {wstore(\d)\W.*buffer(\d)_m(\d)}}
+set vstate_query      {fakeram7_64x256 {vstate}}
+set pin_channel       8.0
+set macro_halo        1.0
+set sliver_height     14.0
+set tstore_west       40.0
+set north_arm_x       40.0
+set hub_width         28.0
+set vstate_lift       5.0
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+set pin_pitch         0.384
+set clock_pin_x       110.0
+set result_pin_start  2.0
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+set m7_width          0.544
+set m7_pitch          10.8
+set mesh_width        1.6
+set mesh_pitch        20.0
+set m8_resistance     0.0084
+set m9_resistance     0.0089
+
+# ---------------------------------------------------------------------------
+# Placement and routing
+# ---------------------------------------------------------------------------
+# Signals route on M2 to M7, since M1 holds the cells' pins and rails.
+set signal_layers     M2-M7
+set place_density     0.62
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+set scan_chains       8
+set sync_first_stage  {\.first(\$|$)}
+set lockup_cell       DLLx1_ASAP7_75t_R
+set scan_gate_cell    AND2x2_ASAP7_75t_R

@@ -1,0 +1,125 @@
+# ===========================================================================
+# macros.tcl: places the 15 SRAM macros from the data flow
+# ===========================================================================
+# Every macro has its pins on its west edge (M4). R0 keeps them there, MY turns
+# them east, so a pair of one of each faces the channel between them.
+
+proc on_grid {value step {rounding round}} {
+  set units [switch $rounding {
+    ceil    { expr {ceil($value / $step - 1e-9)} }
+    floor   { expr {floor($value / $step + 1e-9)} }
+    default { expr {round($value / $step)} }
+  }]
+  expr {round($units) * $step}
+}
+
+# Instances of a master whose names match a pattern, as {name key1 key2 inst}
+# sorted by the pattern's groups.
+proc find_macros {query count} {
+  lassign $query master pattern
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    set groups [lrange [regexp -inline -- $pattern [$inst getName]] 1 end]
+    if {[llength $groups] == 0 && ![regexp -- $pattern [$inst getName]]} continue
+    lappend found [list [$inst getName] {*}$groups $inst]
+  }
+  if {[llength $found] != $count} {
+    error "macros: $count instances of $master matching '$pattern' expected, [llength $found] found"
+  }
+  set keys [expr {[llength [lindex $found 0]] - 2}]
+  for {set key $keys} {$key >= 1} {incr key -1} {
+    set found [lsort -integer -index $key $found]
+  }
+  return $found
+}
+
+# Puts a macro with its lower-left corner at or just above x y (um), on the
+# site grid in x and the M4 track grid in y, so that its pins sit on tracks.
+# Returns the x of its east edge.
+proc put_macro {inst x y orient} {
+  global dbu macro_halo
+  set x [on_grid $x 0.054 ceil]
+  set y [on_grid $y 0.048 ceil]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  set halo [expr {round($macro_halo * $dbu)}]
+  odb::dbBox_create $inst $halo $halo $halo $halo
+  puts [format "macros: %-48s %-16s %-3s at %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] $orient $x $y]
+  expr {$x + [[$inst getMaster] getWidth] / double($dbu)}
+}
+
+proc macro_size {inst} {
+  global dbu
+  set master [$inst getMaster]
+  list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+set low_y  [on_grid $core_margin 0.048 ceil]
+
+# ---------------------------------------------------------------------------
+# Track store: A0 B0, A1 B1, A2 B2 against the south edge
+# ---------------------------------------------------------------------------
+# Each bank is one column of a pair, bank 0 turned east and bank 1 west across
+# an 8 um pin channel. The pairs abut back to back.
+set tstore [find_macros $tstore_query 6]
+lassign [macro_size [lindex $tstore 0 end]] tstore_w tstore_h
+set x [expr {$tstore_west * $scale}]
+foreach index {0 1 2} {
+  foreach entry $tstore {
+    lassign $entry name bank macro inst
+    if {$macro != $index} continue
+    if {$bank == 0} {
+      set x [expr {[put_macro $inst $x $low_y MY] + $pin_channel}]
+    } else {
+      set x [put_macro $inst $x $low_y R0]
+    }
+  }
+}
+set tstore_top [expr {$low_y + $tstore_h + $macro_halo}]
+
+# ---------------------------------------------------------------------------
+# Weight stores: each lane's four macros against its arm's outer edge
+# ---------------------------------------------------------------------------
+# Two mirrored pairs stacked on one pin channel, 25 x 84 um, a buffer to a
+# pair. Lane 0 sits in the north arm against the north edge, lane 1 in the
+# east arm against the east edge.
+set wstore [find_macros $wstore_query 8]
+lassign [macro_size [lindex $wstore 0 end]] wstore_w wstore_h
+set stack_w [expr {2 * $wstore_w + $pin_channel}]
+set stack_h [expr {2 * $wstore_h}]
+set stack_origin(0) [list [on_grid [expr {$north_arm_x * $scale}] 0.054 ceil] \
+                          [on_grid [expr {$height - $core_margin - $stack_h}] 0.048 floor]]
+set stack_origin(1) [list [on_grid [expr {$width - $core_margin - $stack_w - 0.054}] 0.054 floor] $low_y]
+foreach entry $wstore {
+  lassign $entry name lane buffer macro inst
+  set index [expr {2 * $buffer + $macro}]
+  lassign $stack_origin($lane) sx sy
+  set y [expr {$sy + ($index / 2) * $wstore_h}]
+  if {$index % 2 == 0} {
+    put_macro $inst $sx $y MY
+  } else {
+    put_macro $inst [expr {[on_grid $sx 0.054 ceil] + $wstore_w + $pin_channel}] $y R0
+  }
+}
+
+# The east stack leaves a strip under the notch too low for tapped rows.
+lassign $stack_origin(1) sx sy
+set strip_low  [expr {$sy + $stack_h + $macro_halo}]
+set strip_high [expr {$notch_y - $core_margin}]
+set slivers {}
+if {$strip_high - $strip_low < $sliver_height} {
+  lappend slivers [list [expr {$sx - $macro_halo}] $strip_low [expr {$width - $core_margin}] $strip_high]
+}
+
+# ---------------------------------------------------------------------------
+# Vertex state: north arm, just west of the hub
+# ---------------------------------------------------------------------------
+# Turned east so that its pins face the solver and the result transmitter.
+set vstate [find_macros $vstate_query 1]
+set inst [lindex $vstate 0 end]
+lassign [macro_size $inst] vstate_w vstate_h
+set x [expr {$notch_x - $core_margin - $hub_width * $scale - $vstate_w}]
+set y [expr {max($notch_y + $vstate_lift * $scale, $tstore_top + $sliver_height + $macro_halo)}]
+put_macro $inst $x [on_grid $y 0.048 ceil] MY
