@@ -105,5 +105,33 @@ ci-flow: $(BUILD)/3_1_place_gp.odb
 	  --chains $(BUILD)/scan_chains.txt --platform $(PLATFORM_DIR) --stage global
 	@echo "ci-flow: passed"
 
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_OUT    := build/signoff
+
+.PHONY: ci ci-function ci-layout model-test unit-test bench-signoff early-signoff
+ci: ci-function ci-layout
+	@echo "ci: passed"
+
+ci-function: model-test unit-test bench-signoff
+ci-layout: ci-flow check-floorplan check-floorplan-bad equiv-ci early-signoff
+
+model-test:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+unit-test:
+	$(PYTHON) tests/unit/run_unit.py --build build/unit
+
+bench-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+early-signoff: $(BUILD)/3_2_place_dp.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_2_place_dp.def --out $(SIGNOFF_OUT)/early
+
+-include tools/equiv.mk
+-include scripts/checks.mk
+
 clean:
 	rm -rf $(BUILD)/keys $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.v $(BUILD)/reports $(BUILD)/logs

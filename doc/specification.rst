@@ -484,3 +484,107 @@ register port issues a new access. The core's registers keep their values.
 
 test_mode holds both reset synchronizers released and forces scan_out low
 when it is clear. Leaving test mode requires a reset of both domains.
+
+10. Floorplan
+=============
+
+10.1 Outline
+------------
+
+The outline is an L: a 4:3 rectangle of width W and height H whose north-east
+corner, W/3 by H/2, is left to the output merger. The L's area is
+5/6 W H = 5/8 W^2. The starting utilization of 53% over the L fixes its size
+from the first synthesis at full size, as derived below.
+
+==============================================  ==================
+Quantity                                        Value
+==============================================  ==================
+standard-cell area of the first synthesis       17,002.8 um^2
+macro area (6 + 8 + 1 macros)                   12,791.9 um^2
+L area at 53%                                   56,216 um^2
+W = sqrt(8/5 x L area)                          299.9 um
+die, on the row and site grid                   300.024 x 225.180 um
+notch                                           100.008 x 112.590 um
+L area as drawn                                 56,299.5 um^2
+starting utilization over the L                 52.9%
+==============================================  ==================
+
+The plan's estimate of 8,000 um^2 of cells (about 50,000 cells) was low: the
+multipliers that the stated rates need make up about half of the datapath,
+and synthesis at LANES = 2 gives 119,057 cells. LANES = 4 doubles the lanes
+and needs 16 weight macros, so LANES = 2 is the value nearest the planned
+size. The notch carries placement and routing blockages on every layer and
+no grid.
+
+10.2 Regions and macros
+-----------------------
+
+The regions follow the data flow. Every macro has its pins on its west edge
+on M4, so macros are placed in pairs, one mirrored, with their pins facing a
+channel of 8 um that the logic reaches. The positions below scale with the
+die width from the plan's 252 um outline.
+
+==============  ====================================================================
+Region          Contents
+==============  ====================================================================
+west column     trk_rx and lin beside the track pins; regs and the reset
+                synchronizers in the south-west corner
+south middle    track store: six 256x128 macros against the south edge, banks
+                interleaved (A0 B0, A1 B1, A2 B2), each bank pair across a channel
+north arm       lane 0; its four 256x32 against the north edge as two pairs stacked
+                on one channel; the 64x256 west of the hub
+east arm        lane 1; its four 256x32 against the east edge, stacked the same way
+hub             norm, solver, sched and res_tx around the notch's inner corner
+==============  ====================================================================
+
+10.3 Pins
+---------
+
+Pins sit on routing tracks, M4 on vertical edges and M5 on horizontal ones,
+at a pitch of 0.384 um.
+
+=================  ==========================================================
+Edge               Ports
+=================  ==========================================================
+west               track link, centred at mid-height
+notch, inner       result link, half on each inner edge, starting near the
+                   inner corner
+south              register port and resets in the west, clk below the L's
+                   centroid, test and scan ports east of the track store
+=================  ==========================================================
+
+10.4 Power grid
+---------------
+
+Signals route on M2 to M7. M1 and M2 follow the cell rails, M5 and M6 carry
+the platform's strap pattern, M7 straps of 0.544 um at a 10.8 um pitch tie
+them to a mesh of 1.6 um straps at a 20 um pitch on M8 and M9. The block's
+supply pins are on M9. The chip's bump array feeds each rail on M9 at a
+40 um pitch, and each bump enters the IR-drop analysis as four points spread
+over its 16 um pad, because one point a bump overstates the drop. The drop
+limit is 3% per rail, with 5 mW for each 256x128 macro (all six taken as
+active), 2 mW for each 256x32 and 4 mW for the 64x256.
+
+11. Clocking
+============
+
+All flops and the 15 macros are on clk, which enters on the south edge. One
+tree balances the flops and the macros' clock pins together. The macros'
+clock pins are taken off the tree builder's macro tree and hung on the
+register tree, targeted about 30 ps ahead of the register mean to ease hold
+into the macros, because their read data feed lane registers directly. The
+skew limit is 80 ps and the insertion-delay limit 350 ps, both with the
+macro pins included. Clock wires use the low-resistance layers from M5 up.
+
+Each lane is clocked through one clock gate whose test enable is scan_en.
+The gate is open from the event start to the end of the sixth hand-over and
+while the core reset is asserted. The weight store and its input registers
+stay on the ungated tree, since readout runs while the lanes idle.
+
+reg_clk clocks only the register port's side of the crossing, the reset
+synchronizer of that domain and the synchronizer of the core reset's sticky
+bit. Every path between the two clocks is a qualified crossing or a
+two-register synchronizer, and is bounded by a maximum delay of one core
+period with no hold check. In shift mode both clocks run at 100 MHz in
+phase, and a chain that passes from reg_clk flops to clk flops does so
+through a lockup latch.
