@@ -511,9 +511,11 @@ starting utilization over the L                 52.9%
 
 The plan's estimate of 8,000 um^2 of cells (about 50,000 cells) was low: the
 multipliers that the stated rates need make up about half of the datapath,
-and synthesis at LANES = 2 gives 119,057 cells. LANES = 4 doubles the lanes
-and needs 16 weight macros, so LANES = 2 is the value nearest the planned
-size. The notch carries placement and routing blockages on every layer and
+and synthesis at LANES = 2 gives 119,057 cells. LANES = 4 was not
+synthesized. A lane's chi-square and accumulation paths take one pair a
+cycle whatever its number of candidates, so four lanes hold twice the lane
+multipliers and the count can only rise. LANES = 2 is therefore the value
+nearest the planned size. The notch carries placement and routing blockages on every layer and
 no grid.
 
 10.2 Regions and macros
