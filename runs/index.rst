@@ -1,0 +1,55 @@
+.. ===========================================================================
+.. index.rst: table of the runs that decided something
+.. ===========================================================================
+
+==================
+Titanite-VTX runs
+==================
+
+1. Run table
+============
+
+Each run that decided something has a record beside this file. Timing is
+at the SS corner with 5% derates and 35 ps setup uncertainty; before the
+clock tree it uses ideal clocks and estimated wires. Hold is at the FF
+corner. A dash means that the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um^2)
+   * - r01_model_formats
+     - 29ecf03
+     - reference model
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r02_mutant_read
+     - 09f7cff
+     - RTL sign-off checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r03_first_placement
+     - e58133a
+     - detailed placement
+     - -14.9
+     - -113.4
+     - -
+     - -
+     - -
+     - 17,002.8 (synthesis)
