@@ -1,0 +1,80 @@
+# Titanite-VTX
+
+Titanite-VTX (`titanite_vtx`) is the adaptive primary-vertex fitter of one
+detector sector of the track-trigger processor. It takes events of up to 256
+tracks with eight vertex seeds, fits eight vertex candidates by deterministic
+annealing over six temperature steps, and returns the vertices, their
+covariances and the per-track weights. It is one flat ASAP7 block at 850 MHz
+with 15 SRAM macros on an L-shaped outline of 300.0 x 225.2 um.
+
+![Placed layout](doc/images/placed.png)
+
+The picture shows the placed design (run r03): the track store along the
+south edge, each lane's weight store against its arm's outer edge, the
+vertex-state macro in the north arm, and the notch left to the output merger.
+
+**The design is not signed off.** It has reached detailed placement; the
+clock tree, routing and the whole sign-off run are still open (see
+signoff/pending).
+
+## Targets and results
+
+Each figure names the run or record that made it and the commit of its
+inputs. Timing before the clock tree uses ideal clocks and estimated wires.
+Figures that rest on the typical-only SRAM views are estimates.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Event interval, 256 tracks | 7,500 cycles at most | 6,987 cycles | bench run test=workload, 6119f4e |
+| Step turnaround | 224 cycles at most | 110 cycles | bench run test=workload, 6119f4e |
+| Vertices and weights against the model | bit-exact | 12 of 12 bench runs pass | signoff bench, 6119f4e |
+| Setup at SS, 1,176 ps, after placement | WNS 0 (trial goal -59 ps) | -14.9 ps (estimate) | r03, e58133a |
+| Skew, flops and SRAM clock pins | 80 ps at most | not measured yet | - |
+| Insertion delay | 350 ps at most | not measured yet | - |
+| Hold buffers | under 10% of cell area | not measured yet | - |
+| SLVT share | 25% of cells at most | 4.8% after placement | r03, e58133a |
+| Static IR drop | 3% per rail | not run yet | - |
+| Starting utilization over the L | 53% | 52.9% | r03, e58133a |
+| Cell count | about 50,000 (estimate) | 119,057 after synthesis | r03, e58133a |
+| Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | signoff mutants, 6119f4e |
+
+The cell count is 2.4 times the planned estimate because the multipliers that
+the stated rates need make up about half of the datapath; the specification
+(section 10.1) derives the outline from the real count.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification with floorplan and clocking, interface, microarchitecture, integration notes, review table |
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | top-level testbench and the SRAM simulation models |
+| `model/` | bit-exact reference model, case generator and float64 comparison |
+| `tests/` | generated cases (`tests/cases`) and unit tests of the datapath |
+| `constraints/` | SDC of the func and shift modes |
+| `flow/` | layout stages from floorplan to placement |
+| `tools/` | the tool layer: synthesis script, make include, versions (see `tools/README.rst`) |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `scripts/` | the project's own checks |
+| `runs/` | the run table and the records of deciding runs |
+
+## Building and testing
+
+The test command is `make ci` (CI runs it through `.ci/run`). It runs the
+model's tests, the datapath unit tests, the sign-off command's lock, design,
+bench and mutant checks, the flow through detailed placement with its
+constraint, macro and supply checks, the floorplan check (and its failing
+demonstration), the equivalence check of the placed netlist against the RTL,
+and the early sign-off run on the placed DEF.
+
+| Command | Result |
+|---|---|
+| `make synth` | synthesized netlist in `build/flow/1_synth.v` |
+| `make place` | floorplan, scan, global and detailed placement |
+| `make ci` | the checks above |
+
+`build/` may be a link to a folder outside the checkout. The tools needed are
+the synthesis, layout, simulation and equivalence tools named in
+`tools/README.rst`, OpenROAD, Verilator, Python 3 with pytest and numpy, and
+the machine's `signoff` command, which is the project's sign-off: only its
+verdict SIGNOFF PASS counts as signed off.
