@@ -280,11 +280,21 @@ module res_tx
     end
   end
 
+  // The flags are reset so that no control output is unknown after reset;
+  // the data bits need no reset.
   always_ff @(posedge clk) begin
-    if (pop) begin
-      res_data  <= queue_data[read_pointer];
+    if (rst) begin
+      res_first <= 1'b0;
+      res_last  <= 1'b0;
+    end else if (pop) begin
       res_first <= queue_first[read_pointer];
       res_last  <= queue_last[read_pointer];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      res_data <= queue_data[read_pointer];
     end
   end
 
