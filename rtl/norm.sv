@@ -281,11 +281,12 @@ module norm
   // T9 to T14: final products in two halves
   // --------------------------------------------------------------------------
   // The clamp at 65535 is left out because phi <= 65536 and y1 <= 131064
-  // give (phi y1) >> 17 <= 65532.
+  // give (phi y1) >> 17 <= 65532. Only the product's bits above 17 are
+  // ever shifted into a weight, so only those are registered.
   localparam int HALF = CANDS / 2;
   logic [16:0] phi_high [HALF];
   logic [16:0] final_x [HALF];
-  logic [33:0] final_p [HALF];
+  logic [16:0] final_p [HALF];
   logic [1:0]  len_12;
   logic [WT_W-1:0] weight [HALF];
   logic [WT_W-1:0] weight_low [HALF];
@@ -299,7 +300,7 @@ module norm
       end else if (token[11]) begin
         final_x[k] <= phi_high[k];
       end
-      final_p[k] <= final_x[k] * y1;
+      final_p[k] <= 17'((34'(final_x[k]) * 34'(y1)) >> 17);
     end
     if (token[11]) begin
       len_12 <= len_9;
@@ -309,7 +310,7 @@ module norm
   // Weights
   always_comb begin
     for (int k = 0; k < HALF; k++) begin
-      weight[k] = 16'(final_p[k] >> (5'd17 + 5'(len_12)));
+      weight[k] = 16'(final_p[k] >> len_12);
     end
   end
 
