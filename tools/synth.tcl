@@ -67,7 +67,8 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # ---------------------------------------------------------------------------
 # Build and write
 # ---------------------------------------------------------------------------
-synthesize -effort medium
+# The stages guide the equivalence proof and leave the netlist as it is.
+synthesize -effort medium -stages $out_dir/stages
 
 file mkdir $out_dir/reports
 report_results                  > $out_dir/reports/synth_results.txt
