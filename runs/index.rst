@@ -53,3 +53,21 @@ corner. A dash means that the stage did not produce the figure.
      - -
      - -
      - 17,002.8 (synthesis)
+   * - r04_equivalence
+     - 1d271c3
+     - placed netlist proof
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r05_reset_flags
+     - a48e5c2
+     - four-state RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
