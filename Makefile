@@ -1,22 +1,29 @@
 # ===========================================================================
-# Makefile: synthesis and layout of titanite_vtx up to placement
+# Makefile: synthesis, layout and sign-off of titanite_vtx
 # ===========================================================================
 
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD        ?= build/flow
 PYTHON       ?= python3
+KLAYOUT      ?= klayout
 
 include tools/tools.mk
+
+KLAYOUT_VERSION := $(shell $(KLAYOUT) -v 2>/dev/null)
+GDS_MERGE        = env TMPDIR=/tmp $(KLAYOUT) -zz -r flow/gds_merge.py -rd platform=$(PLATFORM_DIR) -rd top=$(TOP) \
+                   -rd def_file=$(1) -rd gds_file=$(2)
 
 TOP      := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["top"])')
 SOURCES  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC      := constraints/func.sdc constraints/common.sdc
 FLOW_SDC := constraints/flow.sdc $(SDC)
 FLOW     := flow/config.tcl flow/libraries.tcl flow/report.tcl
+CLOSURE  := flow/config.tcl flow/closure.tcl flow/corners.tcl flow/report.tcl flow/clock_report.tcl
 
-.PHONY: all synth floorplan place bumps early-def ci-flow check-floorplan check-floorplan-bad clean FORCE
-all: place
+.PHONY: all synth floorplan place cts grt route eco final gds views signoff bumps early-def ci-flow \
+  check-floorplan check-floorplan-bad clean FORCE
+all: gds
 
 # ---------------------------------------------------------------------------
 # Content keys: a stage reruns when the text of one of its inputs changes,
@@ -38,6 +45,24 @@ $(eval $(call content_key,place_gp,$(PNR_VERSION),$(BUILD)/2_floorplan.odb $(FLO
   flow/place_global.tcl flow/scan_stitch.tcl,$(BUILD)/2_floorplan.odb))
 $(eval $(call content_key,place_dp,$(PNR_VERSION),$(BUILD)/3_1_place_gp.odb $(FLOW) $(FLOW_SDC) \
   flow/place_detail.tcl,$(BUILD)/3_1_place_gp.odb))
+$(eval $(call content_key,cts,$(PNR_VERSION) $(PNR_CTS_ARGS),$(BUILD)/3_2_place_dp.odb $(CLOSURE) $(FLOW_SDC) \
+  flow/cts.tcl,$(BUILD)/3_2_place_dp.odb))
+$(eval $(call content_key,cts_repair,$(PNR_VERSION),$(BUILD)/4_1_cts.odb $(CLOSURE) $(FLOW_SDC) \
+  flow/cts_repair.tcl,$(BUILD)/4_1_cts.odb))
+$(eval $(call content_key,grt,$(PNR_VERSION),$(BUILD)/4_2_cts_repair.odb $(CLOSURE) $(FLOW_SDC) \
+  flow/global_route.tcl,$(BUILD)/4_2_cts_repair.odb))
+$(eval $(call content_key,route,$(PNR_VERSION),$(BUILD)/5_1_grt.odb $(CLOSURE) $(FLOW_SDC) \
+  flow/detail_route.tcl,$(BUILD)/5_1_grt.odb))
+$(eval $(call content_key,eco,$(PNR_VERSION),$(BUILD)/5_2_route.odb $(CLOSURE) $(FLOW_SDC) \
+  flow/eco.tcl,$(BUILD)/5_2_route.odb))
+$(eval $(call content_key,final,$(PNR_VERSION),$(BUILD)/5_3_eco.odb $(CLOSURE) $(FLOW_SDC) \
+  flow/final.tcl,$(BUILD)/5_3_eco.odb))
+$(foreach corner,slow fast,$(eval $(call content_key,views_$(corner),$(PNR_VERSION),$(BUILD)/6_final.odb \
+  $(CLOSURE) $(SDC) flow/views_model.tcl,$(BUILD)/6_final.odb)))
+$(foreach mode,func shift,$(eval $(call content_key,views_$(mode),$(PNR_VERSION),$(BUILD)/6_final.odb \
+  flow/config.tcl flow/closure.tcl flow/libraries.tcl constraints/$(mode).sdc constraints/common.sdc \
+  flow/views_mode.tcl,$(BUILD)/6_final.odb)))
+$(eval $(call content_key,gds,$(KLAYOUT_VERSION),$(BUILD)/6_final.def flow/gds_merge.py,$(BUILD)/6_final.def))
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -60,6 +85,74 @@ $(BUILD)/3_1_place_gp.odb: $(KEYS)/place_gp
 	$(call run_stage,flow/place_global.tcl,3_1_place_gp)
 $(BUILD)/3_2_place_dp.odb: $(KEYS)/place_dp
 	$(call run_stage,flow/place_detail.tcl,3_2_place_dp)
+
+cts: $(BUILD)/4_2_cts_repair.odb
+$(BUILD)/4_1_cts.odb: $(KEYS)/cts
+	$(call run_stage,flow/cts.tcl,4_1_cts)
+$(BUILD)/4_2_cts_repair.odb: $(KEYS)/cts_repair
+	$(call run_stage,flow/cts_repair.tcl,4_2_cts_repair)
+
+grt: $(BUILD)/5_1_grt.odb
+$(BUILD)/5_1_grt.odb: $(KEYS)/grt
+	$(call run_stage,flow/global_route.tcl,5_1_grt)
+
+route: $(BUILD)/5_2_route.odb
+$(BUILD)/5_2_route.odb: $(KEYS)/route
+	$(call run_stage,flow/detail_route.tcl,5_2_route)
+
+eco: $(BUILD)/5_3_eco.odb
+$(BUILD)/5_3_eco.odb: $(KEYS)/eco
+	$(call run_stage,flow/eco.tcl,5_3_eco)
+
+final: $(BUILD)/6_final.odb
+$(BUILD)/6_final.odb: $(KEYS)/final
+	$(call run_stage,flow/final.tcl,6_final)
+$(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
+
+# The GDS: the final DEF with the cells' own layouts, through the platform's
+# layer map.
+gds: $(BUILD)/6_final.gds
+$(BUILD)/6_final.gds: $(KEYS)/gds
+	@mkdir -p $(BUILD)/logs
+	/usr/bin/time -f "6_final_gds: %e s, %M KB" -o $(BUILD)/logs/6_final_gds.time \
+	  $(call GDS_MERGE,$(BUILD)/6_final.def,$@) > $(BUILD)/logs/6_final_gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/6_final_gds.log; exit 1; }
+	@cat $(BUILD)/logs/6_final_gds.time
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+VIEWS := build/views
+
+views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(VIEWS)/$(TOP)_func.sdc \
+  $(VIEWS)/$(TOP)_shift.sdc
+	@ls -l $(VIEWS)
+
+$(VIEWS)/$(TOP).gds: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(TOP)_%.lib: $(KEYS)/views_%
+	@mkdir -p $(VIEWS) $(BUILD)/logs
+	env VIEW_CORNER=$* VIEWS_DIR=$(VIEWS) $(PNR) flow/views_model.tcl > $(BUILD)/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/views_$*.log; exit 1; }
+
+$(VIEWS)/$(TOP)_%.sdc: $(KEYS)/views_%
+	@mkdir -p $(VIEWS) $(BUILD)/logs
+	env VIEW_MODE=$* VIEWS_DIR=$(VIEWS) $(PNR) flow/views_mode.tcl > $(BUILD)/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/views_$*.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Sign-off of the whole block, from a clean build
+# ---------------------------------------------------------------------------
+SIGNOFF_JOBS ?= 4
+
+signoff:
+	$(MAKE) clean
+	$(MAKE) gds
+	/usr/bin/time -f "signoff: %e s, %M KB" -o $(BUILD)/logs/signoff.time \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
+	@cat $(BUILD)/logs/signoff.time
 
 # A layout stage: its log, wall time and peak memory.
 define run_stage
@@ -134,4 +227,5 @@ early-signoff: $(BUILD)/3_2_place_dp.odb
 -include scripts/checks.mk
 
 clean:
-	rm -rf $(BUILD)/keys $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.v $(BUILD)/reports $(BUILD)/logs
+	rm -rf $(BUILD)/keys $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.v $(BUILD)/*.gds $(BUILD)/*.spef \
+	  $(BUILD)/*.guide $(BUILD)/reports $(BUILD)/logs

@@ -1,0 +1,54 @@
+# ===========================================================================
+# cts.tcl: one clock tree for the flops and the SRAM clock pins
+# ===========================================================================
+
+source flow/config.tcl
+source flow/closure.tcl
+set_thread_count $threads
+source flow/corners.tcl
+
+read_db $results/3_2_place_dp.odb
+read_sdc constraints/flow.sdc
+set_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+source flow/report.tcl
+source flow/clock_report.tcl
+
+# ---------------------------------------------------------------------------
+# Tree
+# ---------------------------------------------------------------------------
+# The flops and the SRAM clock pins are balanced in one tree. The SRAMs are
+# asked to lead the flops' mean by sram_lead, to ease hold into them, given
+# as a latency on their pins. The tree builder turns that into skew only with
+# its own option (PNR_CTS_ARGS); without it the pins would stay ideal, so the
+# lead is then left out.
+set clock_buffers  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+                    BUFx16f_ASAP7_75t_L}
+set clock_max_skew 50
+set sram_lead      30.0
+
+set cts_args [expr {[info exists ::env(PNR_CTS_ARGS)] ? $::env(PNR_CTS_ARGS) : ""}]
+if {[llength $cts_args]} {
+  set_clock_latency -clock clk -$sram_lead [sram_clock_pins]
+}
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew {*}$cts_args
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Reports and results
+# ---------------------------------------------------------------------------
+check_placement
+report_cts -out_file $results/reports/cts.txt
+report_tree $results/reports/cts_tree.txt
+report_clock_skew
+report_stage "clock tree"
+report_cell_shares
+
+write_db  $results/4_1_cts.odb
+write_def $results/4_1_cts.def
