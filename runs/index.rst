@@ -71,3 +71,12 @@ corner. A dash means that the stage did not produce the figure.
      - -
      - -
      - -
+   * - r06_first_route
+     - 25e8172
+     - GDS
+     - +38.9
+     - 0
+     - +6.6
+     - 22 tracks
+     - 1,022
+     - 20,231.8

@@ -13,30 +13,36 @@ The picture shows the placed design (run r03): the track store along the
 south edge, each lane's weight store against its arm's outer edge, the
 vertex-state macro in the north arm, and the notch left to the output merger.
 
-**The design is not signed off.** It has reached detailed placement; the
-clock tree, routing and the whole sign-off run are still open (see
-signoff/pending).
+**The design is not signed off.** It has been taken to a routed database
+and a GDS, and its first whole sign-off run is in progress; the router still
+reports 1,022 markers at the end of routing, most of them at the result pins
+on the notch's inner edges (see signoff/pending and runs/).
 
 ## Targets and results
 
 Each figure names the run or record that made it and the commit of its
-inputs. Timing before the clock tree uses ideal clocks and estimated wires.
-Figures that rest on the typical-only SRAM views are estimates.
+inputs. Figures from the flow's own reports are the layout tool's timing
+with its extracted parasitics, not the sign-off's. Figures that rest on the
+typical-only SRAM views are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Event interval, 256 tracks | 7,500 cycles at most | 6,987 cycles | bench run test=workload, 6119f4e |
-| Step turnaround | 224 cycles at most | 110 cycles | bench run test=workload, 6119f4e |
-| Vertices and weights against the model | bit-exact | 12 of 12 bench runs pass | signoff bench, 6119f4e |
-| Setup at SS, 1,176 ps, after placement | WNS 0 (trial goal -59 ps) | -14.9 ps (estimate) | r03, e58133a |
-| Skew, flops and SRAM clock pins | 80 ps at most | not measured yet | - |
-| Insertion delay | 350 ps at most | not measured yet | - |
-| Hold buffers | under 10% of cell area | not measured yet | - |
-| SLVT share | 25% of cells at most | 4.8% after placement | r03, e58133a |
-| Static IR drop | 3% per rail | not run yet | - |
+| Event interval, 256 tracks | 7,500 cycles at most | 6,987 cycles | bench run test=workload, 1d271c3 |
+| Step turnaround | 224 cycles at most | 110 cycles | bench run test=workload, 1d271c3 |
+| Vertices and weights against the model | bit-exact | 12 of 12 bench runs pass | signoff bench, 1d271c3 |
+| Setup at SS, 1,176 ps, routed | WNS 0 or better | +38.9 ps (flow report, estimate) | r06, 25e8172 |
+| Hold at FF, routed | 0 or better | +6.6 ps (flow report, estimate) | r06, 25e8172 |
+| Skew, flops and SRAM clock pins | 80 ps at most | 77.3 ps SS, 50.4 ps FF (estimate) | make targets, r06, 25e8172 |
+| Insertion delay with SRAM pins | 350 ps at most | 325.3 ps SS, 196.8 ps FF (estimate) | make targets, r06, 25e8172 |
+| Hold buffers | under 10% of cell area | 3.57% | make targets, r06, 25e8172 |
+| SLVT share | 25% of cells at most | 10.56% | make targets, r06, 25e8172 |
+| Static IR drop | 3% per rail | not yet read | - |
+| Router markers | none | 1,022 | r06, 25e8172 |
 | Starting utilization over the L | 53% | 52.9% | r03, e58133a |
 | Cell count | about 50,000 (estimate) | 119,057 after synthesis | r03, e58133a |
-| Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | signoff mutants, 6119f4e |
+| Placed netlist against the RTL | proved equal | equal, 86 s | r04, 1d271c3 |
+| Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | signoff mutants, 1d271c3 |
+| Line and branch coverage | 90% | passes | signoff coverage, 1d271c3 |
 
 The cell count is 2.4 times the planned estimate because the multipliers that
 the stated rates need make up about half of the datapath; the specification
@@ -52,7 +58,7 @@ the stated rates need make up about half of the datapath; the specification
 | `model/` | bit-exact reference model, case generator and float64 comparison |
 | `tests/` | generated cases (`tests/cases`) and unit tests of the datapath |
 | `constraints/` | SDC of the func and shift modes |
-| `flow/` | layout stages from floorplan to placement |
+| `flow/` | layout stages from floorplan to GDS, the ECO stage and the views |
 | `tools/` | the tool layer: synthesis script, make include, versions (see `tools/README.rst`) |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `scripts/` | the project's own checks |
@@ -71,6 +77,9 @@ and the early sign-off run on the placed DEF.
 |---|---|
 | `make synth` | synthesized netlist in `build/flow/1_synth.v` |
 | `make place` | floorplan, scan, global and detailed placement |
+| `make signoff` | every stage to GDS, then the whole sign-off run |
+| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/views` |
+| `make own-checks` | scan-shift simulation, four-state reset check, clock and cell-share targets |
 | `make ci` | the checks above |
 
 `build/` may be a link to a folder outside the checkout. The tools needed are
