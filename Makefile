@@ -147,12 +147,17 @@ $(VIEWS)/$(TOP)_%.sdc: $(KEYS)/views_%
 # ---------------------------------------------------------------------------
 SIGNOFF_JOBS ?= 4
 
+# The project's own checks and the sign-off run both run, and the target
+# fails if either does.
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds
+	@status=0; \
+	$(MAKE) own-checks || status=1; \
 	/usr/bin/time -f "signoff: %e s, %M KB" -o $(BUILD)/logs/signoff.time \
-	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
-	@cat $(BUILD)/logs/signoff.time
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
+	cat $(BUILD)/logs/signoff.time; \
+	exit $$status
 
 # A layout stage: its log, wall time and peak memory.
 define run_stage
