@@ -80,3 +80,12 @@ corner. A dash means that the stage did not produce the figure.
      - 22 tracks
      - 1,022
      - 20,231.8
+   * - r07_first_signoff
+     - 25e8172
+     - whole sign-off
+     - +49.3
+     - 0
+     - +7.0 (func), -127.9 (shift)
+     - -
+     - 4
+     - 20,231.8

@@ -13,36 +13,37 @@ The picture shows the placed design (run r03): the track store along the
 south edge, each lane's weight store against its arm's outer edge, the
 vertex-state macro in the north arm, and the notch left to the output merger.
 
-**The design is not signed off.** It has been taken to a routed database
-and a GDS, and its first whole sign-off run is in progress; the router still
-reports 1,022 markers at the end of routing, most of them at the result pins
-on the notch's inner edges (see signoff/pending and runs/).
+**The design is not signed off.** Its first whole sign-off run (r07, the
+layout of commit 25e8172) ended SIGNOFF FAIL: timing in the func mode,
+DRC, LVS, equivalence, gate simulation and power pass; seven checks miss,
+each listed with its figure in signoff/pending.
 
 ## Targets and results
 
 Each figure names the run or record that made it and the commit of its
-inputs. Figures from the flow's own reports are the layout tool's timing
-with its extracted parasitics, not the sign-off's. Figures that rest on the
-typical-only SRAM views are estimates.
+inputs. Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Event interval, 256 tracks | 7,500 cycles at most | 6,987 cycles | bench run test=workload, 1d271c3 |
-| Step turnaround | 224 cycles at most | 110 cycles | bench run test=workload, 1d271c3 |
-| Vertices and weights against the model | bit-exact | 12 of 12 bench runs pass | signoff bench, 1d271c3 |
-| Setup at SS, 1,176 ps, routed | WNS 0 or better | +38.9 ps (flow report, estimate) | r06, 25e8172 |
-| Hold at FF, routed | 0 or better | +6.6 ps (flow report, estimate) | r06, 25e8172 |
-| Skew, flops and SRAM clock pins | 80 ps at most | 77.3 ps SS, 50.4 ps FF (estimate) | make targets, r06, 25e8172 |
-| Insertion delay with SRAM pins | 350 ps at most | 325.3 ps SS, 196.8 ps FF (estimate) | make targets, r06, 25e8172 |
-| Hold buffers | under 10% of cell area | 3.57% | make targets, r06, 25e8172 |
-| SLVT share | 25% of cells at most | 10.56% | make targets, r06, 25e8172 |
-| Static IR drop | 3% per rail | not yet read | - |
-| Router markers | none | 1,022 | r06, 25e8172 |
-| Starting utilization over the L | 53% | 52.9% | r03, e58133a |
-| Cell count | about 50,000 (estimate) | 119,057 after synthesis | r03, e58133a |
-| Placed netlist against the RTL | proved equal | equal, 86 s | r04, 1d271c3 |
-| Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | signoff mutants, 1d271c3 |
-| Line and branch coverage | 90% | passes | signoff coverage, 1d271c3 |
+| Event interval, 256 tracks | 7,500 cycles at most | 6,987 cycles | sign-off bench, r07 |
+| Step turnaround | 224 cycles at most | 110 cycles | sign-off bench, r07 |
+| Vertices and weights against the model | bit-exact | 12 of 12 bench runs pass, also on both netlists | sign-off bench and gatesim, r07 |
+| Setup at SS, func, extracted | 0 or better | +49.3 ps (estimate) | sign-off slack, r07 |
+| Hold at FF and SS, func, extracted | 0 or better | +7.0 ps FF, +26.8 ps SS (estimate) | sign-off slack, r07 |
+| Hold in shift mode | 0 or better | -127.9 ps SS, -77.9 ps FF (missed) | sign-off slack, r07 |
+| Skew, flops and SRAM clock pins | 80 ps at most | 77.3 ps SS, 50.4 ps FF (estimate) | make targets, r06 |
+| Insertion delay with SRAM pins | 350 ps at most | 325.3 ps SS, 196.8 ps FF (estimate) | make targets, r06 |
+| Hold buffers | under 10% of cell area | 3.57% | make targets, r06 |
+| SLVT share | 25% of cells at most | 10.56% | make targets, r06 |
+| Static IR drop | 3% per rail | 4.85% VDD, 4.40% VSS (missed, estimate) | sign-off ir, r07 |
+| DRC and LVS | clean | clean | sign-off drc, lvs, r07 |
+| Router markers | none | 4 (missed) | sign-off routing, r07 |
+| Power on the workload | - | 134.1 mW (estimate) | sign-off power, r07 |
+| Starting utilization over the L | 53% | 52.9% | r03 |
+| Cell count | about 50,000 (estimate) | 118,794 synthesized, 137,251 placed | sign-off size, placement, r07 |
+| Placed netlist against the RTL | proved equal | equal, 86 s | r04 |
+| Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | sign-off mutants, r07 |
+| Line and branch coverage | 90% | 98.7% lines, 96.8% branches | sign-off coverage, r07 |
 
 The cell count is 2.4 times the planned estimate because the multipliers that
 the stated rates need make up about half of the datapath; the specification
