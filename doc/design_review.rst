@@ -54,7 +54,7 @@ The findings and their fixes are listed in the following table.
      - Gate enabled from event start to the sixth hand-over and during core
        reset; weight store on the ungated tree.
      - bench run test=workload (six steps bit-exact); four-state simulation
-       after reset
+       after reset (make xprop)
    * - R4
      - beta has no value at T = 0, the usual reset code; at small T the
        exponent argument reaches about 47,000.
@@ -75,7 +75,8 @@ The findings and their fixes are listed in the following table.
      - serious
      - Bumps at 40 um pitch or finer per rail, entered as points spread over
        each pad on the M9 straps.
-     - ir check of the first full sign-off run (not yet run)
+     - ir check of the sign-off; the first whole run read 4.85% (open, in
+       the pending list)
    * - R7
      - The start rule read literally allows a bank swap during step 1 or 2
        of the running event.
@@ -112,13 +113,14 @@ The findings and their fixes are listed in the following table.
        high with shifted data.
      - minor
      - Leaving test mode requires a reset of both domains.
-     - scan-shift simulation (not yet written)
+     - scan-shift simulation (make scan-shift), which ends with a reset
+       of both domains and checks the ports
    * - R13
      - With synchronous reset, trk_ready, res_valid and reg_ack are unknown
        until a clock edge in reset.
      - minor
      - Each clock runs at least three cycles in reset.
-     - four-state simulation after reset (not yet written)
+     - four-state simulation after reset (make xprop)
    * - R14
      - A cutoff at the chi-square saturation value gives a track far from
        every candidate weight 1/9 on each.
@@ -135,14 +137,15 @@ The findings and their fixes are listed in the following table.
        322 um.
      - none shown
      - Low-resistance layers for the tree; measured at the first tree.
-     - clock-tree stage (not yet run)
+     - make targets on the routed layout: 325.3 ps insertion at SS
    * - S1
      - The next event starts while the solver still finishes the previous
        event's sixth step; a late singular candidate then keeps a seed of
        the next event, and a pending apply changes its thresholds.
      - serious
      - An event starts only after the solver's eighth step-6 write.
-     - bench runs test=workload and test=settings
+     - bench runs test=meet and test=directed (back-to-back events whose
+       candidates are singular in the sixth step)
    * - S2
      - Writes to the staged set while an apply is pending are copied at
        the next event start, giving a set that nobody requested.
@@ -157,4 +160,4 @@ The findings and their fixes are listed in the following table.
      - serious
      - Each domain's logic reset comes from a register clocked after the
        synchronizer, so assertion is synchronous too.
-     - bench run test=reg_reset; structure of rst_sync
+     - bench run test=port_reset; structure of rst_sync
