@@ -25,3 +25,12 @@ set_input_delay  {*}$core_clock -min 0   [get_ports {scan_in[*]}]
 set_input_delay  {*}$core_clock -max 588 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_clock -min 0   [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -max 588 [get_ports {scan_out[*]}]
+
+# ---------------------------------------------------------------------------
+# Crossings between clk and reg_clk
+# ---------------------------------------------------------------------------
+# Scan shift runs both clocks in phase, and that mode times hold across the
+# crossings. Layout takes back mission mode's false hold paths between the
+# clocks, so that hold repair pads the crossings for shift as well.
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks clk]

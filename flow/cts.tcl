@@ -18,6 +18,13 @@ source flow/report.tcl
 source flow/clock_report.tcl
 
 # ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+# Every port that switches gets a buffer of its own between it and the logic.
+buffer_ports
+detailed_placement
+
+# ---------------------------------------------------------------------------
 # Tree
 # ---------------------------------------------------------------------------
 # The flops and the SRAM clock pins are balanced in one tree. The SRAMs are
