@@ -534,7 +534,8 @@ west column     trk_rx and lin beside the track pins; regs and the reset
 south middle    track store: six 256x128 macros against the south edge, banks
                 interleaved (A0 B0, A1 B1, A2 B2), each bank pair across a channel
 north arm       lane 0; its four 256x32 against the north edge as two pairs stacked
-                on one channel; the 64x256 west of the hub
+                on one channel, 2 um apart, since the macros' pins reach their
+                north and south edges; the 64x256 west of the hub
 east arm        lane 1; its four 256x32 against the east edge, stacked the same way
 hub             norm, solver, sched and res_tx around the notch's inner corner
 ==============  ====================================================================

@@ -55,6 +55,7 @@ set wstore_query      {fakeram7_256x32 {wstore(\d)\W.*buffer(\d)_m(\d)}}
 set vstate_query      {fakeram7_64x256 {vstate}}
 set pin_channel       8.0
 set macro_halo        1.0
+set stack_gap         2.0
 set sliver_height     14.0
 set tstore_west       40.0
 set north_arm_x       40.0

@@ -82,13 +82,17 @@ set tstore_top [expr {$low_y + $tstore_h + $macro_halo}]
 # ---------------------------------------------------------------------------
 # Weight stores: each lane's four macros against its arm's outer edge
 # ---------------------------------------------------------------------------
-# Two mirrored pairs stacked on one pin channel, 25 x 84 um, a buffer to a
+# Two mirrored pairs stacked on one pin channel, 25 x 86 um, a buffer to a
 # pair. Lane 0 sits in the north arm against the north edge, lane 1 in the
-# east arm against the east edge.
+# east arm against the east edge. The macros' pins reach within 0.05 um of
+# their north and south edges, so the pairs stand a gap apart: abutted, the
+# M4 wires to the end pins of one macro broke the spacing rule against the
+# other's blockage.
 set wstore [find_macros $wstore_query 8]
 lassign [macro_size [lindex $wstore 0 end]] wstore_w wstore_h
+set wstore_pitch [on_grid [expr {$wstore_h + $stack_gap}] 0.048 ceil]
 set stack_w [expr {2 * $wstore_w + $pin_channel}]
-set stack_h [expr {2 * $wstore_h}]
+set stack_h [expr {$wstore_pitch + $wstore_h}]
 set stack_origin(0) [list [on_grid [expr {$north_arm_x * $scale}] 0.054 ceil] \
                           [on_grid [expr {$height - $core_margin - $stack_h}] 0.048 floor]]
 set stack_origin(1) [list [on_grid [expr {$width - $core_margin - $stack_w - 0.054}] 0.054 floor] $low_y]
@@ -96,7 +100,7 @@ foreach entry $wstore {
   lassign $entry name lane buffer macro inst
   set index [expr {2 * $buffer + $macro}]
   lassign $stack_origin($lane) sx sy
-  set y [expr {$sy + ($index / 2) * $wstore_h}]
+  set y [expr {$sy + ($index / 2) * $wstore_pitch}]
   if {$index % 2 == 0} {
     put_macro $inst $sx $y MY
   } else {
