@@ -66,6 +66,8 @@ included.
 
 Signals route on M1 to M7. M8 and M9 carry the block's power mesh, which
 the chip's bump array feeds on M9 at a pitch of 40 um or less for each
-rail. The static IR-drop limit of 3% per rail is the block's own share. At
+rail, at the positions that the specification gives (section 10.4) and
+that the sign-off configuration's [power] table lists. The pads of the
+outer columns reach past the block's west and east edges. The static IR-drop limit of 3% per rail is the block's own share. At
 the chip level the package and bump drop add to it and must be budgeted
 separately.

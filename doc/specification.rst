@@ -564,7 +564,12 @@ the platform's strap pattern, M7 straps of 0.544 um at a 10.8 um pitch tie
 them to a mesh of 1.6 um straps at a 20 um pitch on M8 and M9. The block's
 supply pins are on M9. The chip's bump array feeds each rail on M9 at a
 40 um pitch, and each bump enters the IR-drop analysis as four points spread
-over its 16 um pad, because one point a bump overstates the drop. The drop
+over its 16 um pad, because one point a bump overstates the drop. Each
+rail's columns lie on every other strap of that rail, VDD from x = 16.08 um
+and VSS from x = 6.08 um, so that the outer columns of both rails lie within
+17 um of the die's west and east edges; the outer pads reach past the edge
+onto the chip's top metal. Rows stand at y = 20 + 40k um for VDD and
+40 + 40k um for VSS. The drop
 limit is 3% per rail, with 5 mW for each 256x128 macro (all six taken as
 active), 2 mW for each 256x32 and 4 mW for the 64x256.
 

@@ -84,37 +84,42 @@ sources.VDD = [
   ["M9", 256.080, 14.000], ["M9", 256.080, 18.000], ["M9", 256.080, 22.000], ["M9", 256.080, 26.000],
   ["M9", 256.080, 54.000], ["M9", 256.080, 58.000], ["M9", 256.080, 62.000], ["M9", 256.080, 66.000],
   ["M9", 256.080, 94.000], ["M9", 256.080, 98.000], ["M9", 256.080, 102.000], ["M9", 256.080, 106.000],
+  ["M9", 296.080, 14.000], ["M9", 296.080, 18.000], ["M9", 296.080, 22.000], ["M9", 296.080, 26.000],
+  ["M9", 296.080, 54.000], ["M9", 296.080, 58.000], ["M9", 296.080, 62.000], ["M9", 296.080, 66.000],
+  ["M9", 296.080, 94.000], ["M9", 296.080, 98.000], ["M9", 296.080, 102.000], ["M9", 296.080, 106.000],
 ]
 sources.VSS = [
-  ["M9", 26.080, 34.000], ["M9", 26.080, 38.000], ["M9", 26.080, 42.000], ["M9", 26.080, 46.000],
-  ["M9", 26.080, 74.000], ["M9", 26.080, 78.000], ["M9", 26.080, 82.000], ["M9", 26.080, 86.000],
-  ["M9", 26.080, 114.000], ["M9", 26.080, 118.000], ["M9", 26.080, 122.000], ["M9", 26.080, 126.000],
-  ["M9", 26.080, 154.000], ["M9", 26.080, 158.000], ["M9", 26.080, 162.000], ["M9", 26.080, 166.000],
-  ["M9", 26.080, 194.000], ["M9", 26.080, 198.000], ["M9", 26.080, 202.000], ["M9", 26.080, 206.000],
-  ["M9", 66.080, 34.000], ["M9", 66.080, 38.000], ["M9", 66.080, 42.000], ["M9", 66.080, 46.000],
-  ["M9", 66.080, 74.000], ["M9", 66.080, 78.000], ["M9", 66.080, 82.000], ["M9", 66.080, 86.000],
-  ["M9", 66.080, 114.000], ["M9", 66.080, 118.000], ["M9", 66.080, 122.000], ["M9", 66.080, 126.000],
-  ["M9", 66.080, 154.000], ["M9", 66.080, 158.000], ["M9", 66.080, 162.000], ["M9", 66.080, 166.000],
-  ["M9", 66.080, 194.000], ["M9", 66.080, 198.000], ["M9", 66.080, 202.000], ["M9", 66.080, 206.000],
-  ["M9", 106.080, 34.000], ["M9", 106.080, 38.000], ["M9", 106.080, 42.000], ["M9", 106.080, 46.000],
-  ["M9", 106.080, 74.000], ["M9", 106.080, 78.000], ["M9", 106.080, 82.000], ["M9", 106.080, 86.000],
-  ["M9", 106.080, 114.000], ["M9", 106.080, 118.000], ["M9", 106.080, 122.000], ["M9", 106.080, 126.000],
-  ["M9", 106.080, 154.000], ["M9", 106.080, 158.000], ["M9", 106.080, 162.000], ["M9", 106.080, 166.000],
-  ["M9", 106.080, 194.000], ["M9", 106.080, 198.000], ["M9", 106.080, 202.000], ["M9", 106.080, 206.000],
-  ["M9", 146.080, 34.000], ["M9", 146.080, 38.000], ["M9", 146.080, 42.000], ["M9", 146.080, 46.000],
-  ["M9", 146.080, 74.000], ["M9", 146.080, 78.000], ["M9", 146.080, 82.000], ["M9", 146.080, 86.000],
-  ["M9", 146.080, 114.000], ["M9", 146.080, 118.000], ["M9", 146.080, 122.000], ["M9", 146.080, 126.000],
-  ["M9", 146.080, 154.000], ["M9", 146.080, 158.000], ["M9", 146.080, 162.000], ["M9", 146.080, 166.000],
-  ["M9", 146.080, 194.000], ["M9", 146.080, 198.000], ["M9", 146.080, 202.000], ["M9", 146.080, 206.000],
-  ["M9", 186.080, 34.000], ["M9", 186.080, 38.000], ["M9", 186.080, 42.000], ["M9", 186.080, 46.000],
-  ["M9", 186.080, 74.000], ["M9", 186.080, 78.000], ["M9", 186.080, 82.000], ["M9", 186.080, 86.000],
-  ["M9", 186.080, 114.000], ["M9", 186.080, 118.000], ["M9", 186.080, 122.000], ["M9", 186.080, 126.000],
-  ["M9", 186.080, 154.000], ["M9", 186.080, 158.000], ["M9", 186.080, 162.000], ["M9", 186.080, 166.000],
-  ["M9", 186.080, 194.000], ["M9", 186.080, 198.000], ["M9", 186.080, 202.000], ["M9", 186.080, 206.000],
-  ["M9", 226.080, 34.000], ["M9", 226.080, 38.000], ["M9", 226.080, 42.000], ["M9", 226.080, 46.000],
-  ["M9", 226.080, 74.000], ["M9", 226.080, 78.000], ["M9", 226.080, 82.000], ["M9", 226.080, 86.000],
-  ["M9", 266.080, 34.000], ["M9", 266.080, 38.000], ["M9", 266.080, 42.000], ["M9", 266.080, 46.000],
-  ["M9", 266.080, 74.000], ["M9", 266.080, 78.000], ["M9", 266.080, 82.000], ["M9", 266.080, 86.000],
+  ["M9", 6.080, 34.000], ["M9", 6.080, 38.000], ["M9", 6.080, 42.000], ["M9", 6.080, 46.000],
+  ["M9", 6.080, 74.000], ["M9", 6.080, 78.000], ["M9", 6.080, 82.000], ["M9", 6.080, 86.000],
+  ["M9", 6.080, 114.000], ["M9", 6.080, 118.000], ["M9", 6.080, 122.000], ["M9", 6.080, 126.000],
+  ["M9", 6.080, 154.000], ["M9", 6.080, 158.000], ["M9", 6.080, 162.000], ["M9", 6.080, 166.000],
+  ["M9", 6.080, 194.000], ["M9", 6.080, 198.000], ["M9", 6.080, 202.000], ["M9", 6.080, 206.000],
+  ["M9", 46.080, 34.000], ["M9", 46.080, 38.000], ["M9", 46.080, 42.000], ["M9", 46.080, 46.000],
+  ["M9", 46.080, 74.000], ["M9", 46.080, 78.000], ["M9", 46.080, 82.000], ["M9", 46.080, 86.000],
+  ["M9", 46.080, 114.000], ["M9", 46.080, 118.000], ["M9", 46.080, 122.000], ["M9", 46.080, 126.000],
+  ["M9", 46.080, 154.000], ["M9", 46.080, 158.000], ["M9", 46.080, 162.000], ["M9", 46.080, 166.000],
+  ["M9", 46.080, 194.000], ["M9", 46.080, 198.000], ["M9", 46.080, 202.000], ["M9", 46.080, 206.000],
+  ["M9", 86.080, 34.000], ["M9", 86.080, 38.000], ["M9", 86.080, 42.000], ["M9", 86.080, 46.000],
+  ["M9", 86.080, 74.000], ["M9", 86.080, 78.000], ["M9", 86.080, 82.000], ["M9", 86.080, 86.000],
+  ["M9", 86.080, 114.000], ["M9", 86.080, 118.000], ["M9", 86.080, 122.000], ["M9", 86.080, 126.000],
+  ["M9", 86.080, 154.000], ["M9", 86.080, 158.000], ["M9", 86.080, 162.000], ["M9", 86.080, 166.000],
+  ["M9", 86.080, 194.000], ["M9", 86.080, 198.000], ["M9", 86.080, 202.000], ["M9", 86.080, 206.000],
+  ["M9", 126.080, 34.000], ["M9", 126.080, 38.000], ["M9", 126.080, 42.000], ["M9", 126.080, 46.000],
+  ["M9", 126.080, 74.000], ["M9", 126.080, 78.000], ["M9", 126.080, 82.000], ["M9", 126.080, 86.000],
+  ["M9", 126.080, 114.000], ["M9", 126.080, 118.000], ["M9", 126.080, 122.000], ["M9", 126.080, 126.000],
+  ["M9", 126.080, 154.000], ["M9", 126.080, 158.000], ["M9", 126.080, 162.000], ["M9", 126.080, 166.000],
+  ["M9", 126.080, 194.000], ["M9", 126.080, 198.000], ["M9", 126.080, 202.000], ["M9", 126.080, 206.000],
+  ["M9", 166.080, 34.000], ["M9", 166.080, 38.000], ["M9", 166.080, 42.000], ["M9", 166.080, 46.000],
+  ["M9", 166.080, 74.000], ["M9", 166.080, 78.000], ["M9", 166.080, 82.000], ["M9", 166.080, 86.000],
+  ["M9", 166.080, 114.000], ["M9", 166.080, 118.000], ["M9", 166.080, 122.000], ["M9", 166.080, 126.000],
+  ["M9", 166.080, 154.000], ["M9", 166.080, 158.000], ["M9", 166.080, 162.000], ["M9", 166.080, 166.000],
+  ["M9", 166.080, 194.000], ["M9", 166.080, 198.000], ["M9", 166.080, 202.000], ["M9", 166.080, 206.000],
+  ["M9", 206.080, 34.000], ["M9", 206.080, 38.000], ["M9", 206.080, 42.000], ["M9", 206.080, 46.000],
+  ["M9", 206.080, 74.000], ["M9", 206.080, 78.000], ["M9", 206.080, 82.000], ["M9", 206.080, 86.000],
+  ["M9", 246.080, 34.000], ["M9", 246.080, 38.000], ["M9", 246.080, 42.000], ["M9", 246.080, 46.000],
+  ["M9", 246.080, 74.000], ["M9", 246.080, 78.000], ["M9", 246.080, 82.000], ["M9", 246.080, 86.000],
+  ["M9", 286.080, 34.000], ["M9", 286.080, 38.000], ["M9", 286.080, 42.000], ["M9", 286.080, 46.000],
+  ["M9", 286.080, 74.000], ["M9", 286.080, 78.000], ["M9", 286.080, 82.000], ["M9", 286.080, 86.000],
 ]
 
 # Scan
