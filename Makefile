@@ -21,7 +21,7 @@ FLOW_SDC := constraints/flow.sdc $(SDC)
 FLOW     := flow/config.tcl flow/libraries.tcl flow/report.tcl
 CLOSURE  := flow/config.tcl flow/closure.tcl flow/corners.tcl flow/report.tcl flow/clock_report.tcl
 
-.PHONY: all synth floorplan place cts grt route eco final gds views signoff bumps early-def ci-flow \
+.PHONY: all synth floorplan place cts grt route eco final gds views signoff bumps pictures early-def ci-flow \
   check-floorplan check-floorplan-bad clean FORCE
 all: gds
 
@@ -148,14 +148,14 @@ $(VIEWS)/$(TOP)_%.sdc: $(KEYS)/views_%
 SIGNOFF_JOBS ?= 4
 
 # The project's own checks and the sign-off run both run, and the target
-# fails if either does.
+# fails if either does. The run writes its figures to runs/signoff.csv.
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds
 	@status=0; \
 	$(MAKE) own-checks || status=1; \
 	/usr/bin/time -f "signoff: %e s, %M KB" -o $(BUILD)/logs/signoff.time \
-	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/full || status=1; \
 	cat $(BUILD)/logs/signoff.time; \
 	exit $$status
 
@@ -166,6 +166,17 @@ define run_stage
 	  || { tail -20 $(BUILD)/logs/$(2).log; exit 1; }
 	@cat $(BUILD)/logs/$(2).time
 endef
+
+# Layout pictures of the placed and the routed design for the README,
+# drawn by OpenROAD's viewer without a display.
+OPENROAD ?= openroad
+PICTURE   = env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(BUILD) \
+            PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WIRES=$(3) $(OPENROAD) -no_splash flow/picture.tcl \
+            > $(BUILD)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
+pictures: $(BUILD)/3_2_place_dp.odb $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/logs
+	$(call PICTURE,$(BUILD)/3_2_place_dp.def,doc/images/placed.png,0)
+	$(call PICTURE,$(BUILD)/6_final.def,doc/images/routed.png,1)
 
 # Supply feed points of the bump array, for the sign-off configuration.
 bumps: $(BUILD)/2_floorplan.odb
@@ -223,7 +234,7 @@ unit-test:
 	$(PYTHON) tests/unit/run_unit.py --build build/unit
 
 bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 early-signoff: $(BUILD)/3_2_place_dp.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_2_place_dp.def --out $(SIGNOFF_OUT)/early

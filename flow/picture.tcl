@@ -11,13 +11,21 @@ foreach lef $cell_lefs { read_lef $lef }
 foreach cell $sram_cells { read_lef $platform/lef/$cell.lef }
 read_def $::env(PICTURE_DEF)
 
+# PICTURE_WIRES = 1 draws the signal wires on M2 to M7 over the cells, for a
+# routed database; otherwise only the cells and macros are drawn.
+set wires [expr {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)}]
 set view {
   gui::set_display_controls "Layers/*" visible false
-  gui::set_display_controls "Layers/M9" visible true
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Misc/Instances/names" visible false
+  if {$wires} {
+    foreach layer {M2 M3 M4 M5 M6 M7} { gui::set_display_controls "Layers/$layer" visible true }
+    foreach kind {Signal Clock} { gui::set_display_controls "Nets/$kind" visible true }
+  } else {
+    gui::set_display_controls "Layers/M9" visible true
+  }
   save_image -resolution 0.25 $::env(PICTURE_PNG)
 }
 gui::show $view false

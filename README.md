@@ -69,7 +69,7 @@ the stated rates need make up about half of the datapath; the specification
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the
 model's tests, the datapath unit tests, the sign-off command's lock, design,
-bench and mutant checks, the flow through detailed placement with its
+bench, coverage (90% of lines and branches) and mutant checks, the flow through detailed placement with its
 constraint, macro and supply checks, the floorplan check (and its failing
 demonstration), the equivalence check of the placed netlist against the RTL,
 and the early sign-off run on the placed DEF.
