@@ -511,12 +511,17 @@ starting utilization over the L                 52.9%
 
 The plan's estimate of 8,000 um^2 of cells (about 50,000 cells) was low: the
 multipliers that the stated rates need make up about half of the datapath,
-and synthesis at LANES = 2 gives 119,057 cells. LANES = 4 was not
+and the first synthesis at LANES = 2 gave 119,057 cells. LANES = 4 was not
 synthesized. A lane's chi-square and accumulation paths take one pair a
 cycle whatever its number of candidates, so four lanes hold twice the lane
 multipliers and the count can only rise. LANES = 2 is therefore the value
 nearest the planned size. The notch carries placement and routing blockages on every layer and
 no grid.
+
+The RTL is frozen with the outline above. The frozen netlist holds
+118,779 cells in 16,720.2 um^2, and 16,987.2 um^2 once the scan flops are
+swapped in, which fills 52.9% of the L as drawn, so the outline stands.
+The die's width, height and area are sign-off goals from the freeze on.
 
 10.2 Regions and macros
 -----------------------

@@ -47,6 +47,23 @@ scheme = "static"
 from   = ["test_mode"]
 reason = "static pin, held for the whole of a test session"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.port_req", "u_regs.core_ack"]
+reason = "four-phase request and acknowledge of the register port, each taken through a two-register synchronizer (specification, section 11)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.port_we", "u_regs.port_addr", "u_regs.port_wdata"]
+to     = ["u_regs.access_we", "u_regs.access_addr", "u_regs.access_wdata"]
+reason = "access fields held from before the request rises until the acknowledge; the core loads them only when the synchronized request is seen (specification, section 11)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.core_rdata"]
+to     = ["u_regs.reg_rdata"]
+reason = "read data held from before the acknowledge rises until the request falls; the port loads it only when the synchronized acknowledge is seen (specification, section 11)"
+
 # Power
 
 [power]
@@ -134,3 +151,26 @@ reason = "scan flops, chains and the scan output gates are added after synthesis
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from reg_clk to clk"
+
+# Register port
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+          "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register field is wider than 24 bits, and writes keep only the low bits (interface, section 4.2)"
+
+# Outline, fixed at RTL freeze by 53% starting utilization over the L
+# (specification, section 10.1)
+
+[[goal]]
+figure = "die_width_um"
+max    = 300.024
+
+[[goal]]
+figure = "die_height_um"
+max    = 225.180
+
+[[goal]]
+figure = "die_area_um2"
+max    = 67559.41
