@@ -74,9 +74,10 @@ The findings and their fixes are listed in the following table.
        reads about 4.7% drop against 3%.
      - serious
      - Bumps at 40 um pitch or finer per rail, entered as points spread over
-       each pad on the M9 straps.
-     - ir check of the sign-off; the first whole run read 4.85% (open, in
-       the pending list)
+       each pad on the M9 straps, with each rail's outer columns near the
+       die's west and east edges.
+     - ir check of the sign-off; the first whole run read 4.85%, the run
+       on commit 32f3545 2.84% (runs, r08)
    * - R7
      - The start rule read literally allows a bank swap during step 1 or 2
        of the running event.

@@ -89,3 +89,42 @@ corner. A dash means that the stage did not produce the figure.
      - -
      - 4
      - 20,231.8
+   * - r08_clean_signoff
+     - 32f3545
+     - whole sign-off, PASS
+     - +39.5
+     - 0
+     - +11.4
+     - 26 tracks (reserve)
+     - 0
+     - 20,014.1
+
+2. Recorded figures
+===================
+
+runs/signoff.csv holds the main figures of the last whole sign-off run
+(r08). The sign-off command writes it when ``make signoff`` runs it with
+``--record``, and later runs compare their figures with it.
+
+3. RTL freeze
+=============
+
+The RTL is frozen at commit 32f3545; rtl/ last changed in 191c533. Later
+RTL changes need a reason from a report, a review or a failing test, and a
+record here. The frozen netlist and the outline that 53% starting
+utilization gives are listed below (r08).
+
+=======================================  ==============================
+Quantity                                 Value
+=======================================  ==============================
+cells, synthesized                       118,764 (118,586 logic cells)
+registers                                19,959
+standard-cell area, synthesized          16,720.2 um^2
+standard-cell area with scan flops       16,987.2 um^2
+macro area, 15 macros                    12,791.9 um^2
+die (bounding box)                       300.024 x 225.180 um
+die area of the bounding box             67,559.4 um^2
+notch (north-east corner)                100.008 x 112.590 um
+L area                                   56,299.5 um^2
+starting utilization over the L          52.9%
+=======================================  ==============================

@@ -1,0 +1,131 @@
+.. ===========================================================================
+.. r08_clean_signoff.rst: whole sign-off from a clean checkout
+.. ===========================================================================
+
+==============================================
+r08: whole sign-off from a clean checkout
+==============================================
+
+1. Run
+======
+
+``make signoff`` ran in a fresh clone of commit 32f3545 with an empty build
+folder. It synthesized the frozen RTL, rebuilt every layout stage to GDS in
+about 7 min, ran the project's own checks, and then the whole sign-off with
+four cores and ``--record``. The sign-off took 2 h 17 min (8,204 s) and held
+16.4 GB at its peak. The run wrote runs/signoff.csv.
+
+2. Changes since r07
+====================
+
+Each miss of r07 had a cause and a fix, listed below.
+
+==================  ============================================  ===========
+Miss in r07         Fix                                           Commit
+==================  ============================================  ===========
+unread input        [[allow]] for reg_wdata[31:24], with reason    32f3545
+crossings           [[crossing]] entries: synchronizer for the     32f3545
+                    request and acknowledge, qualified for the
+                    access fields and the read data
+shift-mode hold     the flow's SDC lets hold repair see the        4811eb8
+                    crossings, which shift mode times in phase
+port buffers        buffer_ports before the clock tree             4811eb8
+M4 spacing          the weight-store pairs of a stack stand        0e46ea4
+                    2 um apart
+IR drop             each rail's bump columns reach within 17 um    958187f
+                    of the west and east edges
+record              make signoff passes --record                   b26edab
+==================  ============================================  ===========
+
+The stacked weight-store macros had abutted. Their M4 pins reach within
+0.05 um of the macro's north and south edges, so the wires to the end pins
+of one macro came too close to the blockage of the one beside it. The bump
+columns of both rails had ended 44 and 34 um short of the east edge, where
+the east arm's weight stores and lane 1 draw their current.
+
+3. Verdict
+==========
+
+The verdict was SIGNOFF PASS. The last lines of the report are quoted
+below.
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 7033 s
+   PASS  drc          3 of 3 items passed, 8116 s
+           note: the deck ran on 143 of the die's 713 windows; --seed draws others
+           note: 90409 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 8174 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS titanite_vtx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The notes that limit what was judged are these. The SRAM timing views are
+typical only, so slack on paths through the macros, power and IR drop are
+estimates. The DRC deck ran on 143 of the 713 windows that the run drew.
+The LVS check traced metal and vias to the cells' pins, since the kit has
+no LVS deck. The rtl check rests 2,266 of 61,853 compare points (the lane
+multipliers' product bits) on random runs. Equivalence is in func mode
+only, and scan is tested by the project's scan-shift simulation.
+
+4. Figures
+==========
+
+The figures before and after the fixes are compared below. Slack is at the
+corner named, with extracted parasitics and 5% OCV.
+
+=====================================  ===============  ===============
+Figure                                 r07 (25e8172)    r08 (32f3545)
+=====================================  ===============  ===============
+setup slack, func, SS                  +49.3 ps         +39.5 ps
+hold slack, func, FF / SS              +7.0 / +26.8 ps  +11.4 / +31.4 ps
+hold slack, shift, SS / FF             -127.9 / -77.9   +31.4 / +11.4 ps
+IR drop, worst rail                    4.85% (VDD)      2.84% (VSS)
+router markers                         4                0
+DRC markers beyond a stock block's     0                0
+power on the workload                  134.1 mW         132.1 mW
+placed cells                           137,251          136,427
+cell area                              20,231.8 um^2    20,014.1 um^2
+wire length                            924,202 um       942,122 um
+clock skew at the port registers       -                17.0 ps
+=====================================  ===============  ===============
+
+The VDD drop is 2.57%. Both rails peak at the east arm's south-east weight
+store (294.7, 22.3 um), now within 20 um of a bump of each rail.
+
+The project's own checks passed in the same run. Skew across flops and
+SRAM clock pins was 76.1 ps at SS and 50.8 ps at FF, insertion delay
+285.0 and 175.9 ps, hold buffers 3.29% of cell area and SLVT 6.30% of
+cells. The scan-shift simulation compared 61,416 bits through the eight
+chains with no error, and the four-state check found no unknown control
+output after reset. Each check's failing demonstration failed as it must.
+
+5. Open
+=======
+
+The flow's own router still reports 138 markers after detailed routing.
+136 lie between the result pins and the notch, which the router counts as
+an obstruction, and 2 between the abutting blockages of back-to-back
+track-store macros. The sign-off routing and DRC checks judge neither.
+Global routing left 26 gcell edges over the adjusted capacity, each with
+free tracks in the reserve that the detailed router used.
+
+Four mutants of the first draw and one of the control draw survive. They
+are listed below with what each changes, and no bench run yet catches
+them.
+
+=====  ==============================  =========================================
+Draw   Mutant                          Effect
+=====  ==============================  =========================================
+17     cg_cell.sv:12, lane 0 gate's    the lane 0 clock gate stays open in func
+       test enable inverted            mode, which changes power only
+18     solver.sv:38, bit 28 of the     the bit length is wrong only for values
+       length function's input         that the reciprocal never reaches
+22     solver.sv:38, bit 0 of the      as draw 18
+       length constant inverted
+26     trk_rx.sv:256, the track-entry  each end marker also writes a row past
+       qualifier of lin_write stuck    the event's last track, which is never
+       at 1                            read
+101    sched.sv:370, gate_tail[2]      the lane gates stay open longer after an
+       stuck at 1                      event, which changes power only
+=====  ==============================  =========================================

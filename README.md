@@ -7,43 +7,73 @@ annealing over six temperature steps, and returns the vertices, their
 covariances and the per-track weights. It is one flat ASAP7 block at 850 MHz
 with 15 SRAM macros on an L-shaped outline of 300.0 x 225.2 um.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-The picture shows the placed design (run r03): the track store along the
-south edge, each lane's weight store against its arm's outer edge, the
-vertex-state macro in the north arm, and the notch left to the output merger.
+The picture shows the routed design of run r08 (commit 32f3545), with its
+signal and clock wires on M2 to M7: the track store along the south edge,
+each lane's weight store against its arm's outer edge, the vertex-state
+macro in the north arm, and the notch left to the output merger.
+doc/images/placed.png shows the same design placed. Both are drawn by
+`make pictures`.
 
-**The design is not signed off.** Its first whole sign-off run (r07, the
-layout of commit 25e8172) ended SIGNOFF FAIL: timing in the func mode,
-DRC, LVS, equivalence, gate simulation and power pass; seven checks miss,
-each listed with its figure in signoff/pending.
+**The design is signed off.** A whole sign-off run from a clean checkout of
+commit 32f3545 (`make signoff`, record r08) ended SIGNOFF PASS, with 28
+checks passed and frozen, antenna, rebuilt, levels, faults and record not
+applicable. The project's own checks passed in the same run. The pending
+list in signoff/ is empty.
+
+## RTL freeze
+
+The RTL is frozen at commit 32f3545 with the outline below (runs/, section
+3). Later RTL changes need a reason from a report, a review or a failing
+test. The die's width, height and area are sign-off goals.
+
+| Quantity | Value |
+|---|---|
+| Frozen netlist | 118,764 cells, 19,959 registers |
+| Standard-cell area | 16,720.2 um^2 synthesized, 16,987.2 um^2 with scan flops |
+| Macro area | 12,791.9 um^2 (15 macros) |
+| Die (bounding box) | 300.024 x 225.180 um, 67,559.4 um^2 |
+| Notch | 100.008 x 112.590 um, north-east corner |
+| L area | 56,299.5 um^2 |
+| Starting utilization over the L | 52.9% |
 
 ## Targets and results
 
-Each figure names the run or record that made it and the commit of its
-inputs. Figures that rest on the typical-only SRAM views are estimates.
+Each figure names the run or record that made it. Figures of r08 come from
+the whole sign-off run on commit 32f3545 and the project's own checks in the
+same run. Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Event interval, 256 tracks | 7,500 cycles at most | 6,987 cycles | sign-off bench, r07 |
-| Step turnaround | 224 cycles at most | 110 cycles | sign-off bench, r07 |
-| Vertices and weights against the model | bit-exact | 12 of 12 bench runs pass, also on both netlists | sign-off bench and gatesim, r07 |
-| Setup at SS, func, extracted | 0 or better | +49.3 ps (estimate) | sign-off slack, r07 |
-| Hold at FF and SS, func, extracted | 0 or better | +7.0 ps FF, +26.8 ps SS (estimate) | sign-off slack, r07 |
-| Hold in shift mode | 0 or better | -127.9 ps SS, -77.9 ps FF (missed) | sign-off slack, r07 |
-| Skew, flops and SRAM clock pins | 80 ps at most | 77.3 ps SS, 50.4 ps FF (estimate) | make targets, r06 |
-| Insertion delay with SRAM pins | 350 ps at most | 325.3 ps SS, 196.8 ps FF (estimate) | make targets, r06 |
-| Hold buffers | under 10% of cell area | 3.57% | make targets, r06 |
-| SLVT share | 25% of cells at most | 10.56% | make targets, r06 |
-| Static IR drop | 3% per rail | 4.85% VDD, 4.40% VSS (missed, estimate) | sign-off ir, r07 |
-| DRC and LVS | clean | clean | sign-off drc, lvs, r07 |
-| Router markers | none | 4 (missed) | sign-off routing, r07 |
-| Power on the workload | - | 134.1 mW (estimate) | sign-off power, r07 |
-| Starting utilization over the L | 53% | 52.9% | r03 |
-| Cell count | about 50,000 (estimate) | 118,794 synthesized, 137,251 placed | sign-off size, placement, r07 |
-| Placed netlist against the RTL | proved equal | equal, 86 s | r04 |
-| Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | sign-off mutants, r07 |
-| Line and branch coverage | 90% | 98.7% lines, 96.8% branches | sign-off coverage, r07 |
+| Event interval, 256 tracks | 7,500 cycles at most | 6,987 cycles | sign-off bench, r08 |
+| Step turnaround | 224 cycles at most | 110 cycles | sign-off bench, r08 |
+| Vertices and weights against the model | bit-exact | 12 of 12 bench runs pass, also on both netlists | sign-off bench and gatesim, r08 |
+| Setup at SS, func, extracted | 0 or better | +39.5 ps (estimate) | sign-off slack, r08 |
+| Hold at FF and SS, func, extracted | 0 or better | +11.4 ps FF, +31.4 ps SS (estimate) | sign-off slack, r08 |
+| Setup and hold in shift mode | 0 or better | +4,384 ps setup SS, +11.4 ps hold FF (estimate) | sign-off slack, r08 |
+| Skew, flops and SRAM clock pins | 80 ps at most | 76.1 ps SS, 50.8 ps FF (estimate) | make targets, r08 |
+| Insertion delay with SRAM pins | 350 ps at most | 285.0 ps SS, 175.9 ps FF (estimate) | make targets, r08 |
+| Hold buffers | under 10% of cell area | 3.29% | make targets, r08 |
+| SLVT share | 25% of cells at most | 6.30% | make targets, r08 |
+| Static IR drop | 3% per rail | 2.57% VDD, 2.84% VSS (estimate) | sign-off ir, r08 |
+| DRC and LVS | clean | clean | sign-off drc, lvs, r08 |
+| Router markers | none | 0 | sign-off routing, r08 |
+| Power on the workload | - | 132.1 mW (estimate) | sign-off power, r08 |
+| Starting utilization over the L | 53% | 52.9% | floorplan, r08 |
+| Cell count | about 50,000 (estimate) | 118,764 synthesized, 136,427 placed | sign-off size, placement, r08 |
+| Final netlist against the synthesized one | proved equal | equal | sign-off equiv, r08 |
+| Placed netlist against the RTL | proved equal | equal, 86 s | eqcheck, r04 |
+| Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | sign-off mutants, r08 |
+| Line and branch coverage | 90% | 98.7% lines, 96.8% branches | sign-off coverage, r08 |
+| Scan chains flushed | every chain | 8 chains, 61,416 bits, 0 errors | make own-checks, r08 |
+| Control outputs known after reset | every one | none unknown | make own-checks, r08 |
+
+Five mutants survive, and r08 lists them with their effect. Two change the
+solver's bit length only at values that the reciprocal never reaches, two
+keep a lane clock gate open (power only), and one writes a track-store row
+past an event's last track that is never read. No bench run catches them
+yet.
 
 The cell count is 2.4 times the planned estimate because the multipliers that
 the stated rates need make up about half of the datapath; the specification
