@@ -108,8 +108,9 @@ and the early sign-off run on the placed DEF.
 |---|---|
 | `make synth` | synthesized netlist in `build/flow/1_synth.v` |
 | `make place` | floorplan, scan, global and detailed placement |
-| `make signoff` | every stage to GDS, then the whole sign-off run |
+| `make signoff` | every stage to GDS from a clean build, the project's own checks and the whole sign-off run, which writes `runs/signoff.csv` |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/views` |
+| `make pictures` | the placed and routed layout pictures in `doc/images` |
 | `make own-checks` | scan-shift simulation, four-state reset check, clock and cell-share targets |
 | `make ci` | the checks above |
 
