@@ -129,3 +129,39 @@ Draw   Mutant                          Effect
 101    sched.sv:370, gate_tail[2]      the lane gates stay open longer after an
        stuck at 1                      event, which changes power only
 =====  ==============================  =========================================
+
+6. Further draws
+================
+
+After the whole run, two checks were repeated on the same layout with
+other draws (``--seed``), to see how far the sign-off's sample reaches. The
+results are listed below.
+
+=========================  ==============================================
+Run                        Result
+=========================  ==============================================
+drc, --seed 2              PASS, 143 other windows, 38 min
+mutants, --seed 2          FAIL, 22 of 30 caught (at least 26 needed);
+                           the control draw passed
+=========================  ==============================================
+
+The second mutant draw shows that the bench is weaker than the first draw
+says. Its survivors are listed below. Two lie in the solver's bit-length
+function, as in the first draw; the others change port behaviour after a
+reset, across back-to-back result packets or on the event number's high
+bit, which no bench run exercises closely enough yet.
+
+.. code-block:: text
+
+   0    regs.sv:211    access fields loaded on every cycle but the request's
+   3    res_tx.sv:238  beat-queue offset bit 0 stuck at 0
+   4    sched.sv:312   current_number[7] inverted on the hold path
+   15   rst_sync.sv:16 test_mode inverted in the register-port reset
+   20   lane.sv:96     core reset stuck at 0 for lane 1's sequencer
+   22   solver.sv:38   bit-length function, len_dn
+   23   solver.sv:38   bit-length function, len_h
+   26   solver.sv:530  check_t[8] stuck at 0
+   91   res_tx.sv:112  rd_start inverted for the header's generation
+   97   res_tx.sv:123  header's short flag loaded on every cycle
+   103  res_tx.sv:168  reset value of the result track counter, bit 4
+

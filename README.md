@@ -73,7 +73,10 @@ Five mutants survive, and r08 lists them with their effect. Two change the
 solver's bit length only at values that the reciprocal never reaches, two
 keep a lane clock gate open (power only), and one writes a track-store row
 past an event's last track that is never read. No bench run catches them
-yet.
+yet. A second draw of the mutant check (`--seed 2`, after r08) caught only
+22 of 30, below the bar of 26. Its survivors, listed in r08, change port
+behaviour after a reset, across back-to-back result packets or on the event
+number's high bit, so the bench is weaker there than the first draw shows.
 
 The cell count is 2.4 times the planned estimate because the multipliers that
 the stated rates need make up about half of the datapath; the specification
