@@ -140,7 +140,8 @@ results are listed below.
 =========================  ==============================================
 Run                        Result
 =========================  ==============================================
-drc, --seed 2              PASS, 143 other windows, 38 min
+drc, --seed 2              PASS on another draw of 143 windows, 38 min
+drc, --seed 3              PASS on another draw of 143 windows, 59 min
 mutants, --seed 2          FAIL, 22 of 30 caught (at least 26 needed);
                            the control draw passed
 =========================  ==============================================
