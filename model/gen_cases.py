@@ -556,6 +556,75 @@ def check_lengths(events):
     return spread, near_limit
 
 
+def far_track(rng, vtx):
+    """A track from vtx with cot_theta within 0.3 of 0, so that z0 stays
+    within its field for a vertex far out along x."""
+    phi = rng.uniform(-math.pi, math.pi)
+    cot = rng.uniform(-0.3, 0.3)
+    d0, z0 = predict(vtx[0], vtx[1], vtx[2], phi, cot)
+    d0 += rng.gauss(0, LENGTH_SIGMA_D)
+    z0 += rng.gauss(0, 2 * LENGTH_SIGMA_Z)
+    return make_track(d0, z0, phi, cot, 6.0, 6.0, rng.uniform(-0.3, 0.3),
+                      rng.uniform(-1, 1))
+
+
+# seeds of the far events, whose solves reach the corner that check_far()
+# counts
+FAR_SEEDS = (1,)
+
+
+def far_events():
+    """Candidates 17000 u to 30000 u out along x and 2800 u apart along z.
+    The new vertex x then lies in the top bit below its 24-bit limit
+    (2^22 to 2^23 in Q8), where the solver's range check must still pass."""
+    events = []
+    for seed in FAR_SEEDS:
+        rng = random.Random(seed)
+        seeds = []
+        tracks = []
+        for k in range(8):
+            vtx = (rng.uniform(17000, 30000), rng.uniform(-10, 10),
+                   -9800.0 + 2800.0 * k + rng.uniform(-200, 200))
+            seeds.append(near_seed(rng, vtx))
+            tracks += [far_track(rng, vtx) for _ in range(rng.randint(3, 12))]
+        rng.shuffle(tracks)
+        events.append((seeds, tracks))
+    return events
+
+
+def far_corners(events, settings):
+    """Solves that are not singular and whose new vertex x has a magnitude
+    one bit below its limit, as (event, step, candidate, limit) tuples."""
+    out = []
+    for e, (seeds, tracks) in enumerate(events):
+        d = tm.fit_event_detail(seeds, tracks, settings)
+        for step in range(6):
+            for k in range(8):
+                sa = [0] * 6
+                sb = [0] * 3
+                for row, w in zip(d["rows"], d["weights"][step]):
+                    for n in range(6):
+                        sa[n] += w[k] * row["a"][n]
+                    for n in range(3):
+                        sb[n] += w[k] * row["b"][n]
+                lengths = solver_lengths(sa, sb)
+                if d["solves"][step][k]["singular"] or not lengths["products"]:
+                    continue
+                m, limit = lengths["products"][6]
+                if m == limit - 1:
+                    out.append((e, step, k, limit))
+    return out
+
+
+def check_far(events):
+    """Raises AssertionError unless the corner is reached at limits of both
+    parities."""
+    corners = far_corners(events, tm.default_settings())
+    assert sum(c[3] % 2 == 1 for c in corners) >= 4, corners
+    assert sum(c[3] % 2 == 0 for c in corners) >= 4, corners
+    return corners
+
+
 # -----------------------------------------------------------------------------
 # Packets held while the next event is solved
 # -----------------------------------------------------------------------------
@@ -656,8 +725,10 @@ def case_lengths():
     check_lengths(events)
     shaped = shaped_events()
     check_shaped(shaped)
-    return (stream_of(events + shaped, 0x0700), tm.default_settings(), 0,
-            False)
+    far = far_events()
+    check_far(far)
+    return (stream_of(events + shaped + far, 0x0700), tm.default_settings(),
+            0, False)
 
 
 def case_meet():
@@ -831,6 +902,8 @@ def main():
                                           tm.default_settings())
         print("lengths   h = 0 with dn > 0 at %s" % h_zero)
         print("lengths   sc < 12 with low_det clear at %s" % sc_small)
+        print("lengths   vertex x one bit below its limit at %s"
+              % far_corners(far_events(), tm.default_settings()))
 
 
 if __name__ == "__main__":

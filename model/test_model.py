@@ -508,6 +508,20 @@ def test_shaped_events_reach_solver_corners():
         raise AssertionError("check_shaped passed events without the corners")
 
 
+def test_far_events_reach_range_corner():
+    corners = gen_cases.check_far(gen_cases.far_events())
+    for e, step, k, limit in corners:
+        assert 0 <= e < len(gen_cases.FAR_SEEDS) and 0 <= step < 6 and 0 <= k < 8
+
+    # the bit-length plan keeps every vertex x near 0
+    try:
+        gen_cases.check_far(gen_cases.length_events())
+    except AssertionError:
+        pass
+    else:
+        raise AssertionError("check_far passed events without the corner")
+
+
 def test_case_files_are_current(tmp_path):
     gen_cases.write_all(str(tmp_path))
     for name in sorted(os.listdir(tmp_path)):

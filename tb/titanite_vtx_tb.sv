@@ -274,6 +274,7 @@ module titanite_vtx_tb;
   int          beats_taken    = 0;
   int          beat_in_packet = 0;
   int          ready_percent  = 100;
+  int          ready_period   = 0;
   bit          ready_hold     = 1'b0;
 
   always @(posedge clk) begin
@@ -301,6 +302,7 @@ module titanite_vtx_tb;
     end
 
     if (core_reset_window || ready_hold) res_ready <= 1'b0;
+    else if (ready_period > 0)           res_ready <= (cycle % ready_period) == 0;
     else if (ready_percent >= 100)       res_ready <= 1'b1;
     else                                 res_ready <= chance(ready_percent);
   end
@@ -1075,8 +1077,27 @@ module titanite_vtx_tb;
     wait_status(32'h0000_FF00, 32'h0000_0100, "second event started", status);
     if (status[1]) fail($sformatf("apply still pending after the event start (%08h)", status));
     wait_status(32'h0000_0008, 32'h0000_0008, "packet held by res_ready", status);
+
+    // The held packet fills the result link while the second event's fit
+    // ends, so that its packet waits behind the first. res_ready then takes
+    // one beat in four: the second packet's header follows the first
+    // packet's last beats into a nearly full link, and every beat of both
+    // must still arrive in order (interface, 3.1 and 3.2).
+    wait_status(32'h0000_0001, 32'h0000_0000, "second event fitted behind a held packet", status);
+    ready_period = 4;
+    ready_hold   = 1'b0;
+
+    // Once the first packet is in, the third event may start. The second
+    // packet is held until the third event's fit has ended, so that the
+    // third packet meets the second's last beats in the same way.
+    while (expect_queue.size() > res_end(settings, settings.res_head.size() - 1)
+                                 - settings.res_head[0]) @(posedge clk);
+    ready_hold = 1'b1;
+    wait_status(32'h0000_0005, 32'h0000_0001, "third event started", status);
+    wait_status(32'h0000_0001, 32'h0000_0000, "third event fitted behind a held packet", status);
     ready_hold = 1'b0;
     wait_results("settings");
+    ready_period = 0;
     expect_idle(1);
 
     // back to the reset values, generation 2
@@ -1237,13 +1258,33 @@ module titanite_vtx_tb;
     expect_reset_seen();
     reg_expect(ADDR_CUT + 16'd16, 576, "CUT[4] after both resets");
     reg_expect(ADDR_STATUS, 32'h0, "STATUS after both resets and a read");
+
+    // 4. a core reset alone sets bit 31; a later port reset alone clears it
+    // (interface, 4.2 and 4.4) and leaves the core's registers as they are
+    core_reset_assert();
+    core_reset_release(6);
+    repeat (8) @(posedge reg_clk);
+    reg_write(ADDR_CUT + 16'd8, 32'h0666);
+    @(posedge reg_clk);
+    #2.5;
+    reg_rst_n = 1'b0;
+    repeat (4) @(posedge reg_clk);
+    #2.5;
+    reg_rst_n = 1'b1;
+    reg_read(ADDR_STATUS, status);
+    if (status !== 32'h0)
+      fail($sformatf("STATUS is %08h after a core reset then a port reset alone", status));
+    reg_expect(ADDR_CUT + 16'd8, 32'h0666, "CUT[2] kept through a port reset alone");
   endtask
 
   // Weight scales of 2^0 to 2^-10, d0 weights down to 2^-14 of the z0
   // weights and 2 to 40 tracks per candidate, so that the solver's shifts
   // and lengths take many values and final terms lie near the 24-bit limit.
   // Five more events hold tracks of narrow phi and cot_theta ranges, which
-  // give h of 0 with dn positive, and a cofactor shift below 12.
+  // give h of 0 with dn positive, and a cofactor shift below 12. The last
+  // event puts candidates 17000 u to 30000 u out along x, so that the new
+  // vertex x lies in the top bit below its 24-bit limit and must still
+  // pass the range check.
   task automatic run_lengths();
     vtx_case lengths = load_case("lengths");
     watchdog_cycles = 60000;
