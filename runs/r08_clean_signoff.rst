@@ -144,25 +144,51 @@ drc, --seed 2              PASS on another draw of 143 windows, 38 min
 drc, --seed 3              PASS on another draw of 143 windows, 59 min
 mutants, --seed 2          FAIL, 22 of 30 caught (at least 26 needed);
                            the control draw passed
+mutants, --seed 2, bench   FAIL, 25 of 30 caught; the control draw
+of 93c6cb5                 passed with 17 of 20
 =========================  ==============================================
 
-The second mutant draw shows that the bench is weaker than the first draw
-says. Its survivors are listed below. Two lie in the solver's bit-length
-function, as in the first draw; the others change port behaviour after a
-reset, across back-to-back result packets or on the event number's high
-bit, which no bench run exercises closely enough yet.
+The second mutant draw showed that the bench was weaker than the first
+draw says. Commit 93c6cb5 then made three runs stricter, and the second
+draw caught 25 of 30, still one short of the bar. The first draw stayed at
+26 of 30 and 19 of 20, and the twelve runs take 2.9 s together. The table
+below gives each survivor of the second draw, with the run that now
+catches it or the reason that no port shows it. Bit-length mutants 22 and
+23 change the result only at lengths of 27 bits or less, and the smallest
+length that a solve reaches is 35 bits.
 
-.. code-block:: text
+=====  ====================================  ====================================
+Draw   Mutant                                Now
+=====  ====================================  ====================================
+0      regs.sv:211, access fields loaded on  unobservable: the port fields change
+       every cycle but the request's         only after a port reset of at least
+                                             3 reg_clk cycles, long after the
+                                             core has used them
+3      res_tx.sv:238, beat-queue offset      caught by test=settings, whose held
+       bit 0 stuck at 0                      packets fill the result link
+4      sched.sv:312, current_number[7]       unobservable: every event runs the
+       inverted on the hold path             same number of cycles from start to
+                                             readout, so the flipped bit always
+                                             reads back correctly
+15     rst_sync.sv:16, test_mode inverted    caught by test=port_reset: STATUS
+       in the register-port reset            must read 0 after a port reset
+                                             alone
+20     lane.sv:96, core reset stuck at 0     unobservable with a reset of 3
+       for lane 1's sequencer                cycles or more: the sequencer ends
+                                             its own run within 4 cycles
+22     solver.sv:38, bit-length function     unobservable, as above
+23     solver.sv:38, bit-length function     unobservable, as above
+26     solver.sv:530, check_t[8] stuck at 0  caught by test=lengths, whose last
+                                             event puts a vertex x one bit
+                                             below its limit
+91     res_tx.sv:112, rd_start inverted for  unobservable: the header is queued
+       the header's generation               before the previous packet ends,
+                                             and no event starts before that
+97     res_tx.sv:123, header's short flag    unobservable, as for 91
+       loaded on every cycle
+103    res_tx.sv:168, reset value of the     unobservable: the counter is
+       result track counter, bit 4           cleared on every idle cycle
+=====  ====================================  ====================================
 
-   0    regs.sv:211    access fields loaded on every cycle but the request's
-   3    res_tx.sv:238  beat-queue offset bit 0 stuck at 0
-   4    sched.sv:312   current_number[7] inverted on the hold path
-   15   rst_sync.sv:16 test_mode inverted in the register-port reset
-   20   lane.sv:96     core reset stuck at 0 for lane 1's sequencer
-   22   solver.sv:38   bit-length function, len_dn
-   23   solver.sv:38   bit-length function, len_h
-   26   solver.sv:530  check_t[8] stuck at 0
-   91   res_tx.sv:112  rd_start inverted for the header's generation
-   97   res_tx.sv:123  header's short flag loaded on every cycle
-   103  res_tx.sv:168  reset value of the result track counter, bit 4
-
+The draw-20 reason rests on the 3-cycle minimum reset of the specification
+(section 9), with no cycle to spare.

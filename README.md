@@ -74,9 +74,9 @@ solver's bit length only at values that the reciprocal never reaches, two
 keep a lane clock gate open (power only), and one writes a track-store row
 past an event's last track that is never read. No bench run catches them
 yet. A second draw of the mutant check (`--seed 2`, after r08) caught only
-22 of 30, below the bar of 26. Its survivors, listed in r08, change port
-behaviour after a reset, across back-to-back result packets or on the event
-number's high bit, so the bench is weaker there than the first draw shows.
+22 of 30, below the bar of 26. Three runs were then made stricter, and that
+draw now catches 25 of 30, one short of the bar. r08 lists the survivors
+and why none of the other six shows at the ports. This miss stands open.
 
 The cell count is 2.4 times the planned estimate because the multipliers that
 the stated rates need make up about half of the datapath; the specification
