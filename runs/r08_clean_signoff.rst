@@ -134,8 +134,10 @@ Draw   Mutant                          Effect
 ================
 
 After the whole run, two checks were repeated on the same layout with
-other draws (``--seed``), to see how far the sign-off's sample reaches. The
-results are listed below.
+other draws (``--seed``), to see how far the sign-off's sample reaches, and
+the gate-level runs were repeated on the stricter bench of 93c6cb5. The
+design, bench, coverage and default mutant checks also passed on that
+bench. The results are listed below.
 
 =========================  ==============================================
 Run                        Result
@@ -146,6 +148,7 @@ mutants, --seed 2          FAIL, 22 of 30 caught (at least 26 needed);
                            the control draw passed
 mutants, --seed 2, bench   FAIL, 25 of 30 caught; the control draw
 of 93c6cb5                 passed with 17 of 20
+gatesim, bench of 93c6cb5  PASS, 24 of 24 items, both netlists
 =========================  ==============================================
 
 The second mutant draw showed that the bench was weaker than the first
