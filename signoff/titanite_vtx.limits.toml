@@ -2,7 +2,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000                    # ceiling: twice the 50,000-cell estimate
+cells = 100000                    # twice the 50,000-cell estimate; the size check allows 1.5 times this
 
 [limits]
 ir_drop_pct = 3                   # static drop per rail
@@ -76,3 +76,11 @@ max    = 7500
 [[goal]]
 figure = "bench_turnaround_cycles"
 max    = 224
+
+# Outline fixed at RTL freeze: the L's 4:3 bounding box, 300.024 x 225.180 um,
+# at 53% starting utilization over the L
+
+[[goal]]
+figure = "die_area_um2"
+min    = 67550
+max    = 67560

@@ -165,12 +165,10 @@ reason = "no writable register field is wider than 24 bits, and writes keep only
 
 [[goal]]
 figure = "die_width_um"
+min    = 300.000
 max    = 300.024
 
 [[goal]]
 figure = "die_height_um"
+min    = 225.000
 max    = 225.180
-
-[[goal]]
-figure = "die_area_um2"
-max    = 67559.41
