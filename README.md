@@ -16,11 +16,13 @@ macro in the north arm, and the notch left to the output merger.
 doc/images/placed.png shows the same design placed. Both are drawn by
 `make pictures`.
 
-**The design is signed off.** A whole sign-off run from a clean checkout of
-commit 32f3545 (`make signoff`, record r08) ended SIGNOFF PASS, with 28
-checks passed and frozen, antenna, rebuilt, levels, faults and record not
-applicable. The project's own checks passed in the same run. The pending
-list in signoff/ is empty.
+**The current commit is not signed off.** The last signed-off commit is
+32f3545: a whole sign-off run from a clean checkout of it (`make signoff`,
+record r08) ended SIGNOFF PASS, with 28 checks passed and frozen, antenna,
+rebuilt, levels, faults and record not applicable, and the project's own
+checks passed in the same run. Later commits change the RTL, the flow and
+the checks for faults that r08 did not show (runs/, section 3); until a
+whole run on them passes, the figures below are those of r08.
 
 ## RTL freeze
 
