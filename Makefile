@@ -220,18 +220,24 @@ ci-flow: $(BUILD)/3_1_place_gp.odb
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: ci ci-function ci-layout model-test unit-test bench-signoff early-signoff
+.PHONY: ci ci-function ci-layout model-test unit-test unit-test-bad bench-signoff early-signoff
 ci: ci-function ci-layout
 	@echo "ci: passed"
 
-ci-function: model-test unit-test bench-signoff
+ci-function: model-test unit-test unit-test-bad bench-signoff
 ci-layout: ci-flow check-floorplan check-floorplan-bad equiv-ci early-signoff
 
 model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
 
+include tools/unit.mk
+
 unit-test:
-	$(PYTHON) tests/unit/run_unit.py --build build/unit
+	$(PYTHON) tests/unit/run_unit.py --sim '$(UNIT_SIM)' --build build/unit
+
+# One expected value of each unit is changed, and each bench must fail on it.
+unit-test-bad:
+	$(PYTHON) tests/unit/run_unit.py --sim '$(UNIT_SIM)' --build build/unit_bad --bad
 
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function

@@ -50,6 +50,7 @@ module tb_lane;
   int wst_rows = 0;
   int wt_rows = 0;
   int step_first = 0;
+  int cycle = 0;
 
   // Norm stand-in with the same latency
   logic [NORM_LAT:0] tok = '0;
@@ -58,7 +59,11 @@ module tb_lane;
   assign wt_data = wt_reg;
 
   always @(posedge clk) begin
-    tok <= {tok[NORM_LAT-1:0], chi_valid && (chi_cand == LCAND_W'(CPL - 1))};
+    if (rst) begin
+      tok <= '0;
+    end else begin
+      tok <= {tok[NORM_LAT-1:0], chi_valid && (chi_cand == LCAND_W'(CPL - 1))};
+    end
     if (tok[NORM_LAT-1]) begin
       wt_reg <= vrow[wt_rows][391:328];
       wt_rows <= wt_rows + 1;
@@ -68,11 +73,11 @@ module tb_lane;
   // Chi-square and weight-store checks
   always @(posedge clk) begin
     if (chi_valid) begin
-      if (chi_cand != LCAND_W'(chi_seen)) begin
+      if (chi_cand !== LCAND_W'(chi_seen)) begin
         $display("ERROR row %0d: chi_cand %0d, expected %0d", chi_rows, chi_cand, chi_seen);
         errors++;
       end
-      if (chi_value != vchi[chi_rows][16*chi_seen +: 16]) begin
+      if (chi_value !== vchi[chi_rows][16*chi_seen +: 16]) begin
         $display("ERROR row %0d cand %0d: chi2 %0d expected %0d", chi_rows, chi_seen, chi_value, vchi[chi_rows][16*chi_seen +: 16]);
         errors++;
       end
@@ -84,11 +89,20 @@ module tb_lane;
       end
     end
     if (wst_we) begin
-      if (int'(wst_addr) != wst_rows - step_first || wst_data != vrow[wst_rows][391:328]) begin
+      if ($isunknown(wst_addr) || int'(wst_addr) != wst_rows - step_first || wst_data !== vrow[wst_rows][391:328]) begin
         $display("ERROR row %0d: weight store addr %0d data %h", wst_rows, wst_addr, wst_data);
         errors++;
       end
       wst_rows <= wst_rows + 1;
+    end
+  end
+
+  // Strobes known out of reset
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!rst && $isunknown({chi_valid, wst_we, lane_busy})) begin
+      $display("ERROR cycle %0d: chi_valid %b wst_we %b lane_busy %b", cycle, chi_valid, wst_we, lane_busy);
+      errors++;
     end
   end
 
@@ -152,13 +166,13 @@ module tb_lane;
       for (int c = 0; c < CPL; c++) begin
         ho_cand = LCAND_W'(c);
         #0.1;
-        if ({ho_sw, ho_sb, ho_sa} != vsum[4*s + c]) begin
+        if ({ho_sw, ho_sb, ho_sa} !== vsum[4*s + c]) begin
           $display("ERROR step %0d cand %0d: sums differ", s, c);
           $display("  got      %h", {ho_sw, ho_sb, ho_sa});
           $display("  expected %h", vsum[4*s + c]);
           errors++;
         end
-        if (ho_vtx != vstep[s][72*c +: 72]) begin
+        if (ho_vtx !== vstep[s][72*c +: 72]) begin
           $display("ERROR step %0d cand %0d: vertex %h", s, c, ho_vtx);
           errors++;
         end

@@ -39,22 +39,24 @@ module tb_lin;
 
   // Output check
   // Outputs come in order, so the entry due now is the oldest one unchecked.
+  // The outputs are unknown before the first edge in reset, so cycle 0 is
+  // left out of the idle check.
   always @(posedge clk) begin
     logic due;
     cycle <= cycle + 1;
     due = (checked < sent) && (cycle - sent_cycle[checked] == LIN_LAT);
     if (due) begin
-      if (fill_we != vin[checked][200] || fill_done != vin[checked][201]) begin
+      if (fill_we !== vin[checked][200] || fill_done !== vin[checked][201]) begin
         $display("ERROR entry %0d: we %0d done %0d", checked, fill_we, fill_done);
         errors++;
       end
-      if (vin[checked][200] && (fill_addr != vin[checked][199:192] || fill_row != vexp[checked])) begin
+      if (vin[checked][200] && (fill_addr !== vin[checked][199:192] || fill_row !== vexp[checked])) begin
         $display("ERROR entry %0d: addr %0d row %h", checked, fill_addr, fill_row);
         $display("      expected           %h", vexp[checked]);
         errors++;
       end
       checked <= checked + 1;
-    end else if (fill_we || fill_done) begin
+    end else if (cycle > 0 && (fill_we !== 1'b0 || fill_done !== 1'b0)) begin
       $display("ERROR: output at cycle %0d with no entry due", cycle);
       errors++;
     end

@@ -43,7 +43,7 @@ module tb_norm;
         $display("ERROR: weights without a track");
         errors++;
       end else begin
-        if (wt_data != vexp[received]) begin
+        if (wt_data !== vexp[received]) begin
           $display("ERROR track %0d: weights %h expected %h", received, wt_data, vexp[received]);
           errors++;
         end
@@ -53,6 +53,14 @@ module tb_norm;
         end
       end
       received <= received + 1;
+    end
+  end
+
+  // Strobe known out of reset
+  always @(posedge clk) begin
+    if (!rst && $isunknown(wt_valid)) begin
+      $display("ERROR cycle %0d: wt_valid unknown", cycle);
+      errors++;
     end
   end
 

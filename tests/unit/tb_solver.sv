@@ -56,6 +56,14 @@ module tb_solver;
     cycle <= cycle + 1;
   end
 
+  // Strobes known out of reset
+  always @(posedge clk) begin
+    if (!rst && $isunknown({vs_we, vtx_we, sol_done, dut.start})) begin
+      $display("ERROR cycle %0d: vs_we %b vtx_we %b sol_done %b start %b", cycle, vs_we, vtx_we, sol_done, dut.start);
+      errors++;
+    end
+  end
+
   // First cycle on ho_cand
   always @(posedge clk) begin
     if (dut.start) begin
@@ -91,11 +99,11 @@ module tb_solver;
       #0.1;
       if (vs_we) begin
         k = writes;
-        if (!vtx_we || vtx_cand != CAND_W'(k) || vtx_data != vs_data[71:0]) begin
+        if (vtx_we !== 1'b1 || vtx_cand !== CAND_W'(k) || vtx_data !== vs_data[71:0]) begin
           $display("ERROR run %0d cand %0d: vertex write port mismatch", r, k);
           errors++;
         end
-        if ({2'b00, vs_addr} != vexp[base + k][263:256] || vs_data != vexp[base + k][255:0]) begin
+        if ({2'b00, vs_addr} !== vexp[base + k][263:256] || vs_data !== vexp[base + k][255:0]) begin
           $display("ERROR run %0d cand %0d: addr %0d data %h", r, k, vs_addr, vs_data);
           $display("      expected addr %0d data %h", vexp[base + k][263:256], vexp[base + k][255:0]);
           errors++;
@@ -104,7 +112,7 @@ module tb_solver;
           $display("ERROR run %0d cand %0d: latency %0d", r, k, cycle - first_ho[k]);
           errors++;
         end
-        if (sol_done != (k == CANDS - 1)) begin
+        if (sol_done !== (k == CANDS - 1)) begin
           $display("ERROR run %0d cand %0d: sol_done %0d", r, k, sol_done);
           errors++;
         end
