@@ -122,9 +122,13 @@ $(BUILD)/6_final.gds: $(KEYS)/gds
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
-VIEWS := build/views
+VIEWS         ?= build/views
+VIEWS_THREADS ?= $(PNR_THREADS)
+VIEWS_ENV      = env VIEWS_DIR=$(VIEWS) VIEWS_THREADS=$(VIEWS_THREADS)
+VIEWS_LIBS    := $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib
 
-views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(VIEWS)/$(TOP)_func.sdc \
+.PHONY: views-commit check-views check-views-bad
+views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS_LIBS) $(VIEWS)/$(TOP)_func.sdc \
   $(VIEWS)/$(TOP)_shift.sdc
 	@ls -l $(VIEWS)
 
@@ -134,13 +138,44 @@ $(VIEWS)/$(TOP).gds: $(BUILD)/6_final.gds
 
 $(VIEWS)/$(TOP)_%.lib: $(KEYS)/views_%
 	@mkdir -p $(VIEWS) $(BUILD)/logs
-	env VIEW_CORNER=$* VIEWS_DIR=$(VIEWS) $(PNR) flow/views_model.tcl > $(BUILD)/logs/views_$*.log 2>&1 \
+	$(VIEWS_ENV) VIEW_CORNER=$* $(PNR) flow/views_model.tcl > $(BUILD)/logs/views_$*.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/views_$*.log; exit 1; }
+$(VIEWS)/$(TOP)_%.spef: $(VIEWS)/$(TOP)_%.lib ;
 
 $(VIEWS)/$(TOP)_%.sdc: $(KEYS)/views_%
 	@mkdir -p $(VIEWS) $(BUILD)/logs
-	env VIEW_MODE=$* VIEWS_DIR=$(VIEWS) $(PNR) flow/views_mode.tcl > $(BUILD)/logs/views_$*.log 2>&1 \
+	$(VIEWS_ENV) VIEW_MODE=$* $(PNR) flow/views_mode.tcl > $(BUILD)/logs/views_$*.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/views_$*.log; exit 1; }
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v: $(VIEWS)/$(TOP)_func.sdc ;
+
+# The abstract and both models are committed under views/, where each
+# whole sign-off run compares them with the ones it has just built.
+views-commit: $(VIEWS)/$(TOP).lef $(VIEWS_LIBS)
+	@mkdir -p views
+	cp $^ views/
+
+# The abstract and models in a stub top with the output merger in the
+# notch: placement, pins, access from the notch and port timing against
+# the flat routed block at each corner.
+CHECK_VIEWS     = $(PYTHON) scripts/check_views.py --pnr "$(PNR)" --platform $(PLATFORM_DIR) \
+  --layout $(BUILD)/6_final.odb --views $(VIEWS) --threads $(VIEWS_THREADS)
+CHECK_VIEWS_DIR = build/checks/views
+
+check-views: views
+	$(CHECK_VIEWS) --out $(CHECK_VIEWS_DIR)/good
+
+# Two bad inputs: an abstract without its OVERLAP shape, and a slow model
+# with the setup arc of res_ready 20 ps late. Each must fail on its own
+# line.
+check-views-bad: views
+	@mkdir -p $(CHECK_VIEWS_DIR)
+	@if $(CHECK_VIEWS) --bad no_overlap --out $(CHECK_VIEWS_DIR)/no_overlap > $(CHECK_VIEWS_DIR)/no_overlap.log 2>&1; then \
+	  cat $(CHECK_VIEWS_DIR)/no_overlap.log; echo "check-views-bad: the missing OVERLAP was not found"; exit 1; fi
+	@grep "FAIL place: merger" $(CHECK_VIEWS_DIR)/no_overlap.log
+	@if $(CHECK_VIEWS) --bad shifted_arc --out $(CHECK_VIEWS_DIR)/shifted_arc > $(CHECK_VIEWS_DIR)/shifted_arc.log 2>&1; then \
+	  cat $(CHECK_VIEWS_DIR)/shifted_arc.log; echo "check-views-bad: the shifted arc was not found"; exit 1; fi
+	@grep "FAIL timing slow: res_ready setup" $(CHECK_VIEWS_DIR)/shifted_arc.log
+	@echo "check-views-bad: the check failed, as it must"
 
 # ---------------------------------------------------------------------------
 # Sign-off of the whole block, from a clean build
@@ -152,8 +187,10 @@ SIGNOFF_JOBS ?= 4
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds
+	$(MAKE) views
 	@status=0; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) check-views check-views-bad || status=1; \
 	/usr/bin/time -f "signoff: %e s, %M KB" -o $(BUILD)/logs/signoff.time \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/full || status=1; \
 	cat $(BUILD)/logs/signoff.time; \
@@ -244,4 +281,4 @@ early-signoff: $(BUILD)/3_2_place_dp.odb
 
 clean:
 	rm -rf $(BUILD)/keys $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.v $(BUILD)/*.gds $(BUILD)/*.spef \
-	  $(BUILD)/*.guide $(BUILD)/reports $(BUILD)/logs
+	  $(BUILD)/*.guide $(BUILD)/reports $(BUILD)/logs $(VIEWS)
