@@ -103,9 +103,13 @@ set shared [overlap_area [list [list [$vtx_box xMin] [$vtx_box yMin] [$vtx_box x
 verdict [expr {$shared > 0}] [format "merger lies within the block's bounding box (%.1f um2 shared)" $shared]
 
 set outline [shapes $vtx OVERLAP]
+set drawn [llength [lsearch -all -inline [lmap box [[$vtx getMaster] getObstructions] {
+  set layer [$box getTechLayer]
+  expr {$layer ne "NULL" ? [$layer getName] : ""}
+}] OVERLAP]]
 set area [overlap_area $outline [shapes $merger OVERLAP]]
-verdict [expr {$area == 0}] [format "merger overlaps the block's outline by %.3f um2 (%d OVERLAP shapes)" \
-  $area [llength $outline]]
+verdict [expr {$area == 0}] [format "merger against the block's outline: overlap %.3f um2 (%s)" $area \
+  [expr {$drawn ? "$drawn OVERLAP shapes" : "no OVERLAP shape, so the bounding box"}]]
 
 foreach layer [[[ord::get_db] getTech] getLayers] {
   if {[$layer getType] ne "ROUTING"} continue
