@@ -31,6 +31,7 @@ UNCOMPARED = {"rst_n", "reg_rst_n", "test_mode", "scan_en"}
 SHIFT_PS = 20.0
 
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+PIN_PITCH_UM = 0.384
 
 
 # ---------------------------------------------------------------------------
@@ -255,6 +256,20 @@ def check_abstract(verdicts, lef, interface):
     verdicts.check(not wrong, f"lef: every pin on its edge, layer and direction"
                    + (f" ({len(wrong)} wrong: {'; '.join(wrong[:6])})" if wrong else ""))
     print("lef: pins by edge: " + ", ".join(f"{edge} {count}" for edge, count in sorted(counts.items())))
+
+    # Track link centred at mid-height, within one pin pitch
+    track = [(pins[name]["shapes"][0][1][1] + pins[name]["shapes"][0][1][3]) / 2
+             for name in pins if name.startswith("trk_") and pins[name]["shapes"]]
+    if track:
+        centre = (min(track) + max(track)) / 2
+        verdicts.check(abs(centre - height / 2) <= PIN_PITCH_UM,
+                       f"lef: track link centred at y {centre:.3f} um, mid-height {height / 2:.3f} um")
+    slabs = [(width * notch[1], width / 2), (notch[0] * (height - notch[1]), notch[0] / 2)]
+    centroid = sum(area * x for area, x in slabs) / sum(area for area, x in slabs)
+    clock = pins.get("clk")
+    if clock and clock["shapes"]:
+        rect = clock["shapes"][0][1]
+        print(f"lef: clk at x {(rect[0] + rect[2]) / 2:.3f} um, the L's centroid at x {centroid:.3f} um")
     vertical, horizontal = counts.get("notch vertical", 0), counts.get("notch horizontal", 0)
     verdicts.check(vertical and horizontal and abs(vertical - horizontal) <= 1,
                    f"lef: result link split over the notch's inner edges ({vertical} vertical, {horizontal} horizontal)")
@@ -417,7 +432,7 @@ def read_slacks(text):
     return slacks
 
 
-def compare_timing(verdicts, corner, flat, model):
+def compare_timing(verdicts, corner, flat, model, outputs):
     worst = 0.0
     compared = 0
     untimed = []
@@ -426,8 +441,10 @@ def compare_timing(verdicts, corner, flat, model):
         base = re.sub(r"\[\d+\]$", "", port)
         if base in UNCOMPARED or base in SUPPLIES:
             continue
-        kind = ("setup" if delay == "max" else "hold") if not port.startswith(("res_data", "res_first", "res_last", "res_valid", "trk_ready", "reg_ack", "reg_rdata", "scan_out")) \
-            else ("clock-to-output max" if delay == "max" else "clock-to-output min")
+        if port in outputs:
+            kind = "clock-to-output max" if delay == "max" else "clock-to-output min"
+        else:
+            kind = "setup" if delay == "max" else "hold"
         expected, found = flat[key], model.get(key)
         if expected is None and found is None:
             untimed.append(f"{port} {delay}")
@@ -537,7 +554,8 @@ def main():
             verdicts.check(code == 0 and "timing: done" in text,
                            f"timing {corner}: {kind} session ended cleanly (exit {code})")
             slacks[kind] = read_slacks(text)
-        compare_timing(verdicts, corner, slacks["flat"], slacks["model"])
+        outputs = {name for name, pin in lef["pins"].items() if pin["direction"] == "OUTPUT"}
+        compare_timing(verdicts, corner, slacks["flat"], slacks["model"], outputs)
 
     print(f"check-views: {verdicts.passed} passed, {verdicts.failed} failed")
     return 1 if verdicts.failed else 0
