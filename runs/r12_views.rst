@@ -11,7 +11,7 @@ r12: hand-off views built and checked
 
 The views were built from the final layout of the committed flow (the
 routed database of r08's flow, copied unchanged with its content keys) at
-commit 97bc0a3, with two threads. The commands are listed below.
+commit 97bc0a3, and checked at commit ff0952c, with two threads. The commands are listed below.
 
 .. code-block:: text
 
@@ -48,14 +48,14 @@ sign-off run compare them with the views just built.
 The states before and after are compared in the table below.
 
 =====================================  ======================  ======================
-Item                                   6efd427                 97bc0a3
+Item                                   6efd427                 ff0952c
 =====================================  ======================  ======================
 views built by make signoff            no                      yes
 views removed by make clean            no                      yes
 OVERLAP shape in the abstract          none                    L polygon, 56,299.5 um2
 header of LEF and Liberty              the tool's              make views and script
 SRAM estimates marked in Liberty       no                      yes
-views checked                          no                      45 checks pass
+views checked                          no                      46 checks pass
 committed views compared by sign-off   no                      3 of 3 equal
 =====================================  ======================  ======================
 
@@ -79,6 +79,9 @@ notch, vertical     M4     34      res_valid, res_ready, res_first, res_last,
                                    res_data[29:0]
 notch, horizontal   M5     34      res_data[63:30]
 ==================  =====  ======  ============================================
+
+The track link is centred at y = 112.380 um, 0.210 um below mid-height,
+and clk stands at x = 130.956 um, 0.946 um east of the L's centroid.
 
 In a stub top with a placeholder merger filling the notch less a 2 um
 keep-out, the merger's shapes met none of the block's OVERLAP shapes or
@@ -137,9 +140,18 @@ its own line:
 
    FAIL lef: one OVERLAP shape (0 found)
    FAIL place: merger against the block's outline: overlap 10838.705 um2 (no OVERLAP shape, so the bounding box)
-   check-views: 42 passed, 2 failed
+   check-views: 43 passed, 2 failed
 
    FAIL timing slow: res_ready setup slack flat 807.17 ps, model 787.17 ps (-20.00, allowed 2.00)
+   check-views: 46 passed, 1 failed
+
+The check of the track link's centre was tried once by hand, on an
+abstract whose 99 west pins were moved up 5 um, and failed on that line
+alone:
+
+.. code-block:: text
+
+   FAIL lef: track link centred at y 117.380 um, mid-height 112.590 um
    check-views: 45 passed, 1 failed
 
 The guard on the abstract's edits was tried once by hand, with the writer's
