@@ -253,7 +253,7 @@ def check_abstract(verdicts, lef, interface):
             wrong.append(f"{name}: {layer} on the {found} edge")
         elif pin["direction"] != direction:
             wrong.append(f"{name}: {pin['direction']}, not {direction}")
-    verdicts.check(not wrong, f"lef: every pin on its edge, layer and direction"
+    verdicts.check(not wrong, "lef: every pin on its edge, layer and direction"
                    + (f" ({len(wrong)} wrong: {'; '.join(wrong[:6])})" if wrong else ""))
     print("lef: pins by edge: " + ", ".join(f"{edge} {count}" for edge, count in sorted(counts.items())))
 

@@ -126,13 +126,11 @@ global_route
 detailed_route -output_drc $out/route_drc.rpt -verbose 0
 
 set violations 0
-if {[file exists $out/route_drc.rpt]} {
-  set file [open $out/route_drc.rpt]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^\s*violation type:} $line]} { incr violations }
-  }
-  close $file
+set file [open $out/route_drc.rpt]
+foreach line [split [read $file] \n] {
+  if {[regexp {^\s*violation type:} $line]} { incr violations }
 }
+close $file
 puts "place: $violations routing violations"
 verdict [expr {$violations == 0}] "result nets route without violations"
 
