@@ -11,7 +11,7 @@ r12: hand-off views built and checked
 
 The views were built from the final layout of the committed flow (the
 routed database of r08's flow, copied unchanged with its content keys) at
-commit 97bc0a3, and checked at commit ff0952c, with two threads. The commands are listed below.
+commit 97bc0a3, and checked at commit 6018af4, with two threads. The commands are listed below.
 
 .. code-block:: text
 
@@ -48,7 +48,7 @@ sign-off run compare them with the views just built.
 The states before and after are compared in the table below.
 
 =====================================  ======================  ======================
-Item                                   6efd427                 ff0952c
+Item                                   6efd427                 6018af4
 =====================================  ======================  ======================
 views built by make signoff            no                      yes
 views removed by make clean            no                      yes
