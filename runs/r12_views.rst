@@ -9,9 +9,11 @@ r12: hand-off views built and checked
 1. Run
 ======
 
-The views were built from the final layout of the committed flow (the
-routed database of r08's flow, copied unchanged with its content keys) at
-commit 97bc0a3, and checked at commit 6018af4, with two threads. The commands are listed below.
+The views were built at commit 97bc0a3 and checked at commit 6018af4,
+with two threads. They come from the final layout that the flow builds
+from the sources of commit 6efd427. That layout was copied with its
+content keys, which matched, so no layout stage ran again. The commands
+are listed below.
 
 .. code-block:: text
 
