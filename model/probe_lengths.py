@@ -8,6 +8,8 @@ import math
 import os
 import sys
 
+import numpy as np
+
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 
@@ -322,6 +324,21 @@ def check_rows(tracks):
     print()
 
 
+def largest_reciprocal():
+    """Largest y1 and rq of section 5 over every normalized dnn."""
+    table = np.array(tm.R2, dtype=np.int64)
+    largest = 0
+    for base in range(1 << 23, 1 << 24, 1 << 20):
+        dnn = np.arange(base, base + (1 << 20), dtype=np.int64)
+        y0 = table[(dnn >> 17) & 63]
+        e1 = (dnn * y0) >> 23
+        y1 = (y0 * (33554432 - e1)) >> 24
+        e2 = (dnn * y1) >> 23
+        rq = (y1 * (33554432 - e2)) >> 24
+        largest = max(largest, int(y1.max()), int(rq.max()))
+    return largest
+
+
 def check_case():
     """Raises unless the case's step-5 solves are as its event says."""
     seeds, tracks = bit_length_event()
@@ -369,6 +386,10 @@ def main():
           "with sa above 0.")
     print()
     check_rows(bench_tracks + constructed_tracks)
+    largest = largest_reciprocal()
+    assert largest < 1 << 24, largest
+    print("largest y1 or rq over every dnn: %d" % largest)
+    print()
     print_flips({**bench, **built})
     check_case()
 
