@@ -8,9 +8,10 @@ CHECKS      := build/checks
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 SRAM_MODELS := tb/sram/fakeram_256x128.sv tb/sram/fakeram7_256x32.sv tb/sram/fakeram7_64x256.sv
 
-.PHONY: own-checks scan-shift scan-shift-bad xprop xprop-bad targets targets-bad
+.PHONY: own-checks scan-shift scan-shift-bad xprop xprop-bad targets targets-slow targets-fast targets-bad \
+  targets-bad-sink
 
-own-checks: scan-shift scan-shift-bad xprop xprop-bad targets targets-bad
+own-checks: scan-shift scan-shift-bad xprop xprop-bad targets targets-bad targets-bad-sink
 	@echo "own-checks: passed"
 
 $(CHECKS)/cells/cells.f: scripts/cell_models.py
@@ -99,17 +100,34 @@ TARGETS_ENV     = CHECKS_DB=$(1) $(if $(TARGETS_SPEF),CHECKS_SPEF=$(TARGETS_SPEF
   $(if $(TARGETS_SPEF_SLOW),CHECKS_SPEF_SLOW=$(TARGETS_SPEF_SLOW)) \
   $(if $(TARGETS_SPEF_FAST),CHECKS_SPEF_FAST=$(TARGETS_SPEF_FAST))
 
-targets:
+# Each corner in a session of its own, so that no arrival mixes the two.
+targets: targets-slow targets-fast
+targets-slow targets-fast: targets-%:
 	@mkdir -p $(CHECKS)
 	@test -n "$(TARGETS_DB)" || { echo "targets: FAIL no layout database"; exit 1; }
-	$(call TARGETS_ENV,$(TARGETS_DB)) $(PNR) scripts/clock_targets.tcl > $(CHECKS)/targets.log 2>&1 \
-	  || { grep "^targets:\|rror" $(CHECKS)/targets.log; exit 1; }
-	@grep "^targets:" $(CHECKS)/targets.log
+	CHECKS_CORNER=$* $(call TARGETS_ENV,$(TARGETS_DB)) $(PNR) scripts/clock_targets.tcl > $(CHECKS)/targets_$*.log 2>&1 \
+	  || { grep "^targets:\|rror" $(CHECKS)/targets_$*.log; exit 1; }
+	@grep "^targets:" $(CHECKS)/targets_$*.log
 
 # The placed database has no tree, so the script must refuse to measure it.
 targets-bad: $(BUILD)/3_2_place_dp.odb
 	@mkdir -p $(CHECKS)
-	@if CHECKS_DB=$(BUILD)/3_2_place_dp.odb $(PNR) scripts/clock_targets.tcl > $(CHECKS)/targets_placed.log 2>&1; then \
+	@if CHECKS_CORNER=slow CHECKS_DB=$(BUILD)/3_2_place_dp.odb $(PNR) scripts/clock_targets.tcl \
+	  > $(CHECKS)/targets_placed.log 2>&1; then \
 	  echo "targets-bad: the placed database was measured"; exit 1; fi
 	@grep "FAIL cannot measure: no clock tree" $(CHECKS)/targets_placed.log
 	@echo "targets-bad: the check failed, as it must"
+
+# A logic gate's input is moved onto a leaf net of the built tree, so the
+# clock reaches a pin that is neither a sink nor a tree cell.
+TARGETS_BAD_DIR := $(CHECKS)/targets_bad
+targets-bad-sink: $(BUILD)/4_1_cts.odb
+	@mkdir -p $(TARGETS_BAD_DIR)
+	CHECKS_DB=$(BUILD)/4_1_cts.odb CHECKS_OUT=$(TARGETS_BAD_DIR)/clock_load.odb $(PNR) scripts/clock_load.tcl \
+	  > $(TARGETS_BAD_DIR)/clock_load.log 2>&1 || { tail -20 $(TARGETS_BAD_DIR)/clock_load.log; exit 1; }
+	@grep "^clock_load:" $(TARGETS_BAD_DIR)/clock_load.log
+	@if CHECKS_CORNER=slow CHECKS_DB=$(TARGETS_BAD_DIR)/clock_load.odb $(PNR) scripts/clock_targets.tcl \
+	  > $(TARGETS_BAD_DIR)/targets.log 2>&1; then \
+	  echo "targets-bad-sink: the unclassified sink was not found"; exit 1; fi
+	@grep "FAIL cannot measure: unclassified clock sink" $(TARGETS_BAD_DIR)/targets.log
+	@echo "targets-bad-sink: the check failed, as it must"
