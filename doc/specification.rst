@@ -583,11 +583,12 @@ active), 2 mW for each 256x32 and 4 mW for the 64x256.
 
 All flops and the 15 macros are on clk, which enters on the south edge. One
 tree balances the flops and the macros' clock pins together. The macros'
-clock pins are taken off the tree builder's macro tree and hung on the
-register tree, targeted about 30 ps ahead of the register mean to ease hold
-into the macros, because their read data feed lane registers directly. The
-skew limit is 80 ps and the insertion-delay limit 350 ps, both with the
-macro pins included. Clock wires use the low-resistance layers from M5 up.
+clock pins are targeted 30 ps ahead of the register mean. The earlier edge
+eases hold into the macros' inputs, which need 50 ps of hold. It takes the
+same time from hold on the read data into the lane registers, which the
+macros' clock-to-output delay of about 200 ps covers. The skew limit is
+80 ps and the insertion-delay limit 350 ps, both with the macro pins
+included. Clock wires use the low-resistance layers from M5 up.
 
 Each lane is clocked through one clock gate whose test enable is scan_en.
 The gate is open from the event start to the end of the sixth hand-over and

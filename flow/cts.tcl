@@ -27,11 +27,14 @@ detailed_placement
 # ---------------------------------------------------------------------------
 # Tree
 # ---------------------------------------------------------------------------
-# The flops and the SRAM clock pins are balanced in one tree. The SRAMs are
-# asked to lead the flops' mean by sram_lead, to ease hold into them, given
-# as a latency on their pins. The tree builder turns that into skew only with
-# its own option (PNR_CTS_ARGS); without it the pins would stay ideal, so the
-# lead is then left out.
+# The flops and the SRAM clock pins are balanced in one tree. Each SRAM
+# clock pin gets a latency of -sram_lead, which the tree builder's own option
+# (PNR_CTS_ARGS) builds as skew and then removes, so the SRAMs are clocked
+# sram_lead ahead of the flops. The earlier edge buys hold into the SRAM
+# inputs, whose hold time is 50 ps, and spends hold on the read data into the
+# lane registers, which the SRAMs' clock-to-output covers. Without the option
+# the latency would stay on the pins and be timed as ideal, so it is then
+# left out.
 set clock_buffers  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
                     BUFx16f_ASAP7_75t_L}
 set clock_max_skew 50
