@@ -8,19 +8,21 @@ CHECKS      := build/checks
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 SRAM_MODELS := tb/sram/fakeram_256x128.sv tb/sram/fakeram7_256x32.sv tb/sram/fakeram7_64x256.sv
 
-.PHONY: own-checks scan-shift scan-shift-bad xprop xprop-bad targets targets-slow targets-fast targets-bad \
-  targets-bad-sink
+.PHONY: own-checks scan-shift scan-shift-bad scan-shift-cut xprop xprop-bad targets targets-slow targets-fast \
+  targets-bad targets-bad-sink
 
-own-checks: scan-shift scan-shift-bad xprop xprop-bad targets targets-bad targets-bad-sink
+own-checks: scan-shift scan-shift-bad scan-shift-cut xprop xprop-bad targets targets-bad targets-bad-sink
 	@echo "own-checks: passed"
 
 $(CHECKS)/cells/cells.f: scripts/cell_models.py
 	$(PYTHON) scripts/cell_models.py --models $(CELL_MODELS) --out $(CHECKS)/cells
 
 # ---------------------------------------------------------------------------
-# Scan shift on the placed netlist
+# Scan shift on the final netlist
 # ---------------------------------------------------------------------------
-SCAN_DB     ?= $(BUILD)/3_2_place_dp.odb
+# The final database holds the tree, the hold buffers and every repair, so
+# the chains are flushed as they were signed off.
+SCAN_DB     ?= $(BUILD)/6_final.odb
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 SCAN_DIR    := $(CHECKS)/scan
 SCAN_BENCH  := tests/scan/tb_scan_shift.sv
@@ -31,11 +33,12 @@ $(SCAN_NETLIST): $(SCAN_DB) scripts/write_netlist.tcl
 	CHECKS_DB=$(SCAN_DB) CHECKS_NETLIST=$@ $(PNR) scripts/write_netlist.tcl > $(SCAN_NETLIST:.v=.log) 2>&1 \
 	  || { tail -20 $(SCAN_NETLIST:.v=.log); exit 1; }
 
-# scan_shift DIR CHAINS: the shift testbench on the netlist with the chain
-# list CHAINS, log in DIR/sim.log.
+# scan_shift DIR CHAINS [NETLIST]: the shift testbench on the layout's
+# netlist, or on NETLIST, with the chain list CHAINS, log in DIR/sim.log.
 scan_shift = mkdir -p $(1) \
   && $(PYTHON) scripts/scan_bench.py --chains $(2) --out $(1)/scan_plan.svh \
-  && { cat $(CHECKS)/cells/cells.f; echo $(SRAM_MODELS) $(SCAN_NETLIST) +incdir+$(1) $(SCAN_BENCH); } > $(1)/files.f \
+  && { cat $(CHECKS)/cells/cells.f; echo $(SRAM_MODELS) $(or $(3),$(SCAN_NETLIST)) +incdir+$(1) $(SCAN_BENCH); } \
+     > $(1)/files.f \
   && $(CHECKS_SIM) $(CHECKS_SIM_GATES) -f $(1)/files.f --top tb_scan_shift > $(1)/sim.log 2>&1
 
 scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECKS)/cells/cells.f
@@ -54,6 +57,22 @@ scan-shift-bad: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECKS)/cells/cells.f
 	@grep -m1 "FAIL chain 3 flop 101 " $(CHECKS)/scan_bad/sim.log
 	@grep "^scan: .* errors" $(CHECKS)/scan_bad/sim.log
 	@echo "scan-shift-bad: the check failed, as it must"
+
+# The netlist itself is broken: flop 1200 of chain 3 has its scan input tied
+# low, so the flush at scan_out[3] must fail and no other chain may.
+SCAN_CUT_DIR := $(CHECKS)/scan_cut
+scan-shift-cut: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECKS)/cells/cells.f
+	@mkdir -p $(SCAN_CUT_DIR)
+	$(PYTHON) scripts/cut_scan_chain.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --out $(SCAN_CUT_DIR)/cut.v --chain 3 --position 1200
+	@if $(call scan_shift,$(SCAN_CUT_DIR),$(SCAN_CHAINS),$(SCAN_CUT_DIR)/cut.v); then \
+	  echo "scan-shift-cut: the cut chain was not found"; exit 1; fi
+	@grep -m1 "FAIL scan_out\[3\] " $(SCAN_CUT_DIR)/sim.log
+	@grep -E "^scan: chain 3, [1-9][0-9]* errors" $(SCAN_CUT_DIR)/sim.log
+	@test $$(grep -cE "^scan: chain [0-24-7], 0 errors" $(SCAN_CUT_DIR)/sim.log) -eq 7 \
+	  || { grep "^scan: chain" $(SCAN_CUT_DIR)/sim.log; echo "scan-shift-cut: a chain that was not cut failed"; exit 1; }
+	@grep "^scan: .* errors" $(SCAN_CUT_DIR)/sim.log
+	@echo "scan-shift-cut: the check failed, as it must"
 
 # ---------------------------------------------------------------------------
 # Four-state start of the RTL

@@ -43,6 +43,7 @@ module tb_scan_shift;
   bit pattern [CHAINS][CYCLES];
   int edges;
   int errors;
+  int chain_errors [CHAINS];
 
   // ---------------------------------------------------------------------------
   // Patterns
@@ -92,9 +93,11 @@ module tb_scan_shift;
         if (first >= 0 && first < COMPARED) begin
           automatic logic expected = pattern[chain][first] ^ INVERT[chain];
           compared++;
-          if (scan_out[chain] !== expected)
+          if (scan_out[chain] !== expected) begin
+            chain_errors[chain]++;
             report($sformatf("scan_out[%0d] after edge %0d: %b, expected bit %0d inverted %0d = %b",
                              chain, n, scan_out[chain], first, INVERT[chain], expected));
+          end
         end
       end
       if (n >= ORDER_START && n < ORDER_START + ORDER_CHECKS) check_flops();
@@ -102,6 +105,8 @@ module tb_scan_shift;
     end
     $display("scan: %0d cycles, %0d bits compared at scan_out, %0d flop orders checked %0d times, %0d errors",
              CYCLES, compared, LONGEST, ORDER_CHECKS, errors);
+    for (int chain = 0; chain < CHAINS; chain++)
+      $display("scan: chain %0d, %0d errors at scan_out[%0d]", chain, chain_errors[chain], chain);
     if (compared != CHAINS * COMPARED) report("not every bit was compared");
 
     // -------------------------------------------------------------------------
