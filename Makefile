@@ -100,6 +100,8 @@ route: $(BUILD)/5_2_route.odb
 $(BUILD)/5_2_route.odb: $(KEYS)/route
 	$(call run_stage,flow/detail_route.tcl,5_2_route)
 
+# The routed-database repair stage: with no end missing, the routed database
+# passes through unchanged.
 eco: $(BUILD)/5_3_eco.odb
 $(BUILD)/5_3_eco.odb: $(KEYS)/eco
 	$(call run_stage,flow/eco.tcl,5_3_eco)

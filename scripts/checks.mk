@@ -150,3 +150,36 @@ targets-bad-sink: $(BUILD)/4_1_cts.odb
 	  echo "targets-bad-sink: the unclassified sink was not found"; exit 1; fi
 	@grep "FAIL cannot measure: unclassified clock sink" $(TARGETS_BAD_DIR)/targets.log
 	@echo "targets-bad-sink: the check failed, as it must"
+
+# ---------------------------------------------------------------------------
+# Routed-database repair stage on a forced miss
+# ---------------------------------------------------------------------------
+# The worst hold paths of a copy of the routed layout are swapped to SLVT
+# cells, and the repair stage runs on that copy. Its repair branch must
+# clear every miss and leave no more router markers than the routed layout.
+# This is not part of own-checks: its detailed route wants four threads.
+REPAIR_TRY     := build/repair_try
+REPAIR_THREADS ?= 4
+REPAIR_PNR      = $(subst RESULTS_DIR=$(BUILD),RESULTS_DIR=$(REPAIR_TRY) FLOW_THREADS=$(REPAIR_THREADS),$(PNR))
+
+.PHONY: repair-forced
+repair-forced: $(BUILD)/5_2_route.odb
+	@mkdir -p $(REPAIR_TRY)/reports $(REPAIR_TRY)/logs
+	FORCE_DB=$(BUILD)/5_2_route.odb FORCE_SPEF=$(BUILD)/5_2_route.spef FORCE_OUT=$(REPAIR_TRY)/5_2_route.odb \
+	  $(PNR) scripts/force_hold_miss.tcl > $(REPAIR_TRY)/logs/force.log 2>&1 \
+	  || { tail -20 $(REPAIR_TRY)/logs/force.log; exit 1; }
+	@grep "^force:" $(REPAIR_TRY)/logs/force.log
+	@grep -q "^force: worst hold slack after .*, [1-9][0-9]* ends miss" $(REPAIR_TRY)/logs/force.log \
+	  || { echo "repair-forced: the copy has no hold miss"; exit 1; }
+	$(REPAIR_PNR) flow/eco.tcl > $(REPAIR_TRY)/logs/5_3_eco.log 2>&1 || { tail -20 $(REPAIR_TRY)/logs/5_3_eco.log; exit 1; }
+	@grep "^repair:\|^worst slack" $(REPAIR_TRY)/logs/5_3_eco.log
+	@grep -q "^repair: .* [1-9][0-9]* hold ends miss" $(REPAIR_TRY)/logs/5_3_eco.log \
+	  || { echo "repair-forced: the stage saw no hold miss"; exit 1; }
+	@slack=$$(grep "^worst slack min" $(REPAIR_TRY)/logs/5_3_eco.log | tail -n 1 | awk '{print $$4}'); \
+	  test -n "$$slack" || { echo "repair-forced: no hold slack after the repair"; exit 1; }; \
+	  awk -v s="$$slack" 'BEGIN { exit !(s >= 0) }' || { echo "repair-forced: hold still misses, $$slack ps"; exit 1; }
+	@before=$$(grep -c "^violation type" $(BUILD)/reports/route_drc.rpt); \
+	  after=$$(grep -c "^violation type" $(REPAIR_TRY)/reports/repair_drc.rpt) || true; \
+	  echo "repair-forced: router markers $$before on the routed layout, $$after after the repair"; \
+	  test -n "$$after" -a "$$after" -le "$$before" || { echo "repair-forced: the reroute added markers"; exit 1; }
+	@echo "repair-forced: passed"
