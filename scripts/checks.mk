@@ -158,7 +158,8 @@ targets-bad-sink: $(BUILD)/4_1_cts.odb
 # cells, and the repair stage runs on that copy. Its repair branch must
 # clear every miss and leave no more router markers than the routed layout.
 # This is not part of own-checks: its detailed route wants four threads.
-REPAIR_TRY     := build/repair_try
+REPAIR_TRY     ?= build/repair_try
+REPAIR_SCRIPT  ?= flow/eco.tcl
 REPAIR_THREADS ?= 4
 REPAIR_PNR      = $(subst RESULTS_DIR=$(BUILD),RESULTS_DIR=$(REPAIR_TRY) FLOW_THREADS=$(REPAIR_THREADS),$(PNR))
 
@@ -171,7 +172,7 @@ repair-forced: $(BUILD)/5_2_route.odb
 	@grep "^force:" $(REPAIR_TRY)/logs/force.log
 	@grep -q "^force: worst hold slack after .*, [1-9][0-9]* ends miss" $(REPAIR_TRY)/logs/force.log \
 	  || { echo "repair-forced: the copy has no hold miss"; exit 1; }
-	$(REPAIR_PNR) flow/eco.tcl > $(REPAIR_TRY)/logs/5_3_eco.log 2>&1 || { tail -20 $(REPAIR_TRY)/logs/5_3_eco.log; exit 1; }
+	$(REPAIR_PNR) $(REPAIR_SCRIPT) > $(REPAIR_TRY)/logs/5_3_eco.log 2>&1 || { tail -20 $(REPAIR_TRY)/logs/5_3_eco.log; exit 1; }
 	@grep "^repair:\|^worst slack" $(REPAIR_TRY)/logs/5_3_eco.log
 	@grep -q "^repair: .* [1-9][0-9]* hold ends miss" $(REPAIR_TRY)/logs/5_3_eco.log \
 	  || { echo "repair-forced: the stage saw no hold miss"; exit 1; }
