@@ -68,10 +68,10 @@ if {$setup_misses + $hold_misses == 0} {
   # cells' nets are routed again.
   global_route -start_incremental
   if {$setup_misses} {
-    repair_timing -setup -setup_margin $repair_setup_margin -skip_cell_moves
+    repair_timing -setup -setup_margin $repair_setup_margin
   }
   if {$hold_misses} {
-    repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $hold_buffer_limit -skip_cell_moves
+    repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $hold_buffer_limit
   }
 
   set standing {}
@@ -131,6 +131,9 @@ write_def $results/5_3_eco.def
 
 extract_for_timing $results/5_3_eco.spef
 report_stage "routed, after the repair"
+puts [format "repair: after the stage, worst setup slack %.1f ps, worst hold slack %.1f ps, %d setup and %d hold ends miss" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+  [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_cell_shares

@@ -173,12 +173,11 @@ repair-forced: $(BUILD)/5_2_route.odb
 	@grep -q "^force: worst hold slack after .*, [1-9][0-9]* ends miss" $(REPAIR_TRY)/logs/force.log \
 	  || { echo "repair-forced: the copy has no hold miss"; exit 1; }
 	$(REPAIR_PNR) $(REPAIR_SCRIPT) > $(REPAIR_TRY)/logs/5_3_eco.log 2>&1 || { tail -20 $(REPAIR_TRY)/logs/5_3_eco.log; exit 1; }
-	@grep "^repair:\|^worst slack" $(REPAIR_TRY)/logs/5_3_eco.log
-	@grep -q "^repair: .* [1-9][0-9]* hold ends miss" $(REPAIR_TRY)/logs/5_3_eco.log \
+	@grep "^repair:" $(REPAIR_TRY)/logs/5_3_eco.log
+	@grep -q "^repair: [0-9]* setup and [1-9][0-9]* hold ends miss" $(REPAIR_TRY)/logs/5_3_eco.log \
 	  || { echo "repair-forced: the stage saw no hold miss"; exit 1; }
-	@slack=$$(grep "^worst slack min" $(REPAIR_TRY)/logs/5_3_eco.log | tail -n 1 | awk '{print $$4}'); \
-	  test -n "$$slack" || { echo "repair-forced: no hold slack after the repair"; exit 1; }; \
-	  awk -v s="$$slack" 'BEGIN { exit !(s >= 0) }' || { echo "repair-forced: hold still misses, $$slack ps"; exit 1; }
+	@grep -q "^repair: after the stage, .*, 0 setup and 0 hold ends miss" $(REPAIR_TRY)/logs/5_3_eco.log \
+	  || { echo "repair-forced: ends still miss after the repair"; exit 1; }
 	@before=$$(grep -c "^violation type" $(BUILD)/reports/route_drc.rpt); \
 	  after=$$(grep -c "^violation type" $(REPAIR_TRY)/reports/repair_drc.rpt) || true; \
 	  echo "repair-forced: router markers $$before on the routed layout, $$after after the repair"; \
