@@ -64,8 +64,6 @@ if {$setup_misses + $hold_misses == 0} {
   # -------------------------------------------------------------------------
   # Repair
   # -------------------------------------------------------------------------
-  # Cells that stand keep their places, so that only the new and resized
-  # cells' nets are routed again.
   global_route -start_incremental
   if {$setup_misses} {
     repair_timing -setup -setup_margin $repair_setup_margin
@@ -84,6 +82,7 @@ if {$setup_misses + $hold_misses == 0} {
       dict set changed_cells $name 1
     }
   }
+  # Standing cells are locked, so that only new and resized cells move.
   foreach inst $standing { $inst setPlacementStatus LOCKED }
   detailed_placement
   foreach inst $standing { $inst setPlacementStatus PLACED }
@@ -120,7 +119,7 @@ if {$setup_misses + $hold_misses == 0} {
   detailed_route -bottom_routing_layer $route_bottom -top_routing_layer $route_top \
     -output_drc $results/reports/repair_drc.rpt -verbose 1
 
-  # Fill belongs to the final stage; it is put back here only if the input
+  # Fill is the final stage's work, so it is put back here only if the input
   # database had it.
   if {$fillers} { filler_placement $filler_cells }
   global_connect
