@@ -62,7 +62,8 @@ foreach pin [all_registers -level_sensitive -clock_pins] { dict set level_pins [
 proc classify {term} {
   global edge_pins level_pins
   set inst [$term getInst]
-  set name [string map {\\ {}} "[$inst getName]/[[$term getMTerm] getName]"]
+  set path "[$inst getName]/[[$term getMTerm] getName]"
+  set name [string map {\\ {}} $path]
   if {[dict exists $edge_pins $name]} {
     return [expr {[[$inst getMaster] isBlock] ? "macro" : "flop"}]
   }
@@ -71,7 +72,10 @@ proc classify {term} {
   }
   if {[[$inst getMaster] isBlock]} { return unknown }
   set cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
-  if {[get_property $cell is_clock_gate]} { return gate }
+  # A clock gate passes the clock on only from its clock pin.
+  if {[get_property $cell is_clock_gate]} {
+    return [expr {[get_property [get_property [get_pins $path] liberty_port] is_clock] ? "gate" : "unknown"}]
+  }
   if {[get_property $cell is_buffer]} { return buffer }
   if {[get_property $cell is_inverter]} { return inverter }
   return unknown
