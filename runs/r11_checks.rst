@@ -11,7 +11,7 @@ r11: clock targets, final-netlist scan and repair stage
 
 Every figure below was taken on one routed layout, the one that the
 committed flow of 6efd427 built (the layout of r08). The checks were run
-from commits 1c5297d (clock targets), ff33ac1 (scan) and 84e1049 (repair
+from commits 505b967 (clock targets), ff33ac1 (scan) and 84e1049 (repair
 stage). No stage of the layout was built again. ``make own-checks`` then
 passed as a whole on this layout, and each of its failing demonstrations
 failed as it must.
