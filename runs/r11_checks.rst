@@ -164,6 +164,17 @@ abutting track-store macros (r08). The router's wiring check found no open
 or dead end, before or after. The worst hold slack of the repaired copy
 with the fast corner alone was +8.2 ps.
 
+The repaired copy then went through the final stage, and the sign-off's
+slack check alone was run on it, with every mode and corner. It passed 39
+of 39 items, with a worst setup slack of +32.5 ps and a worst hold slack
+of +7.8 ps (r08: +39.5 and +11.4 ps on the layout before the forced miss).
+Paths through the macros rest on their typical views and are estimates.
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 2527 s
+   figures: period_ns=1.176 setup_slack_ns=0.032463 hold_slack_ns=0.007752
+
 The lines of the stage's log are quoted below.
 
 .. code-block:: text
@@ -198,7 +209,8 @@ The following remain unchecked.
 
 * The setup branch of the repair stage and its fill removal did not run,
   since the forced miss is one of hold and the routed database has no fill.
-* The repaired copy was not signed off. Its slack is the flow's own.
+* The repaired copy passed only the sign-off's slack check. No other
+  sign-off check was run on it.
 * The repair-forced target cannot tell the stage of 6efd427 from the new
   one on this copy, as shown above.
 * The checks ran with make told to take the copied layout as current. A
