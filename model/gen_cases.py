@@ -670,6 +670,7 @@ def write_case(name, beats, settings, generation, apply, out_dir):
             f.write("%017x\n" % ((first << 65) | (last << 64) | data))
     words = [len(beats), len(results), generation]
     words += settings_words(settings) + [1 if apply else 0]
+    words += [tm.discarded_beats(beats)]
     with open(os.path.join(out_dir, name + ".cfg.hex"), "w") as f:
         f.write(FIRST_LINE)
         for w in words:
@@ -846,7 +847,7 @@ NAME.cfg.hex holds 32-bit words: [0] track beats, [1] result beats,
 [2] settings generation, [3..8] beta[0..5], [9..14] cut[0..5],
 [15] wsum_min, [16] det_shift, [17] 1 when the settings are written and
 applied once before the enable bit is set, else 0 (reset values,
-generation 0).
+generation 0), [18] DROPPED_BEATS after the whole case.
 
 Every case starts right after a core reset.
 """

@@ -541,8 +541,11 @@ def test_case_files_format():
             assert text[0] == gen_cases.FIRST_LINE.strip()
             lines[kind] = text[1:]
         cfg = [int(x, 16) for x in lines["cfg"]]
-        assert len(cfg) == 18
+        assert len(cfg) == 19
         assert cfg[0] == len(lines["trk"]) and cfg[1] == len(lines["res"])
+        assert cfg[18] == tm.discarded_beats(
+            [((v >> 96) & 1, v & ((1 << 96) - 1))
+             for v in (int(x, 16) for x in lines["trk"])])
         assert all(len(x) == 25 for x in lines["trk"])
         assert all(len(x) == 17 for x in lines["res"])
         assert all(len(x) == 8 for x in lines["cfg"])
@@ -562,6 +565,9 @@ def test_framing_case_content():
                    (0x0607, 0, True, True), (0x0608, 0, True, False),
                    (0x0609, 4, False, True)]
     assert len(discarded) == 14
+    cfg = gen_cases.read_hex(
+        os.path.join(gen_cases.CASES_DIR, "framing.cfg.hex"))
+    assert cfg[18] == 14
     # 0x0606 is cut before any seed beat
     cut = [n for n, (f, d) in enumerate(beats)
            if f and (d >> 16) & 0xFFFF == 0x0606][0]

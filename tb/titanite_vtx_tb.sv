@@ -32,7 +32,7 @@ module titanite_vtx_tb;
   localparam int          ISSUE_CYCLES_256   = 6 * 256 * 4;
 
   localparam int          SETTINGS           = 14;
-  localparam int          CFG_WORDS          = 18;
+  localparam int          CFG_WORDS          = 19;
   localparam int          TRK_LINES          = 16384;
   localparam int          RES_LINES          = 16384;
 
@@ -517,7 +517,7 @@ module titanite_vtx_tb;
     $readmemh({path, ".res.hex"}, res_file);
 
     if (cfg_file[CFG_WORDS - 1] === '1 || cfg_file[CFG_WORDS] !== '1)
-      fail({name, ".cfg.hex does not hold 18 words"});
+      fail({name, ".cfg.hex does not hold 19 words"});
     for (int i = 0; i < CFG_WORDS; i++) c.cfg[i] = cfg_file[i];
     if (c.cfg[0] == 0 || c.cfg[0] >= TRK_LINES || c.cfg[1] >= RES_LINES) begin
       fail({name, ".cfg.hex gives beat counts out of range"});
@@ -669,16 +669,11 @@ module titanite_vtx_tb;
   // Counters and status
   // ==========================================================================
 
-  task automatic expect_counters(input int events, input int shorts,
-                                 input int dropped_min, input int dropped_max);
+  task automatic expect_counters(input int events, input int shorts, input int dropped);
     logic [31:0] value;
     reg_expect(ADDR_EVENTS, events, "EVENTS");
     reg_expect(ADDR_SHORT_EVENTS, shorts, "SHORT_EVENTS");
-    reg_read(ADDR_DROPPED_BEATS, value);
-    if (dropped_max > dropped_min)
-      $display("titanite_vtx_tb: DROPPED_BEATS %0d, %0d to %0d allowed", value, dropped_min, dropped_max);
-    if (value < dropped_min || value > dropped_max)
-      fail($sformatf("DROPPED_BEATS is %0d, expected %0d to %0d", value, dropped_min, dropped_max));
+    reg_expect(ADDR_DROPPED_BEATS, dropped, "DROPPED_BEATS");
     reg_read(ADDR_TURNAROUND, value);
     if (events > 0 && (value == 0 || value > TURNAROUND_MAX))
       fail($sformatf("TURNAROUND is %0d", value));
@@ -765,48 +760,6 @@ module titanite_vtx_tb;
   endtask
 
   // ==========================================================================
-  // Framing reading of a track stream
-  // ==========================================================================
-
-  // Beats discarded while hunting and headers above 256 count for certain.
-  // Whether a discarded event's header and seeds, or the lone beat of a
-  // short event's last track, count as well is left open, so they widen the
-  // range instead.
-  function automatic void discarded_beats(vtx_case c, output int sure, output int possible);
-    int state = 0;           // 0 hunting, 1 seeds, 2 tracks
-    int in_event = 0;
-    int remaining = 0;
-    int track_beats = 0;
-    sure = 0;
-    possible = 0;
-    foreach (c.trk[i]) begin
-      bit first = c.trk[i][96];
-      if (first) begin
-        if (state == 1) possible += in_event;
-        if (state == 2) possible += track_beats % 2;
-        if (c.trk[i][8:0] > 256) begin
-          sure++;
-          state = 0;
-        end else begin
-          state = 1;
-          in_event = 1;
-          remaining = 2 * int'(c.trk[i][8:0]);
-          track_beats = 0;
-        end
-      end else if (state == 0) begin
-        sure++;
-      end else if (state == 1) begin
-        in_event++;
-        if (in_event == 5) state = (remaining == 0) ? 0 : 2;
-      end else begin
-        track_beats++;
-        if (track_beats == remaining) state = 0;
-      end
-    end
-    possible += sure;
-  endfunction
-
-  // ==========================================================================
   // Runs
   // ==========================================================================
 
@@ -844,7 +797,7 @@ module titanite_vtx_tb;
     reg_read(ADDR_INTERVAL, interval);
     if (interval < ISSUE_CYCLES_256 || interval > EVENT_CYCLES_MAX)
       fail($sformatf("INTERVAL is %0d for 256-track events", interval));
-    expect_counters(events_expected, 0, 0, 0);
+    expect_counters(events_expected, 0, 0);
     expect_idle(0);
   endtask
 
@@ -868,7 +821,7 @@ module titanite_vtx_tb;
       expect_event(directed, e, 0);
     end
     wait_results("directed events 4 and on");
-    expect_counters(events_expected, 0, 0, 0);
+    expect_counters(events_expected, 0, 0);
     expect_idle(0);
   endtask
 
@@ -883,7 +836,7 @@ module titanite_vtx_tb;
     send_case(directed, 0);
     wait_results("back-pressure");
     ready_percent = 100;
-    expect_counters(events_expected, 0, 0, 0);
+    expect_counters(events_expected, 0, 0);
     expect_idle(0);
   endtask
 
@@ -974,7 +927,7 @@ module titanite_vtx_tb;
       expect_event(beta_max, e, 2);
     end
     wait_results("beta_max");
-    expect_counters(events_expected, 0, 0, 0);
+    expect_counters(events_expected, 0, 0);
     expect_idle(2);
 
     // window against the last packet of each parity
@@ -1024,7 +977,7 @@ module titanite_vtx_tb;
 
     reg_write(ADDR_CTRL, 32'h1);
     wait_results("events after the enable bit is set again");
-    expect_counters(events_expected, 0, 0, 0);
+    expect_counters(events_expected, 0, 0);
     expect_idle(1);
   endtask
 
@@ -1106,7 +1059,7 @@ module titanite_vtx_tb;
     send_event(directed, event_with_tracks(directed, 17));
     expect_event(directed, event_with_tracks(directed, 17), 2);
     wait_results("settings restored");
-    expect_counters(events_expected, 0, 0, 0);
+    expect_counters(events_expected, 0, 0);
     expect_idle(2);
   endtask
 
@@ -1143,7 +1096,7 @@ module titanite_vtx_tb;
     wait_results("event after a reset during loading");
     expect_reset_seen();
     expect_settings(reset_settings(), "settings after a core reset");
-    expect_counters(1, 0, 0, 0);
+    expect_counters(1, 0, 0);
 
     // 2. reset during a packet: it is cut, the next one starts afresh
     ready_percent = 40;
@@ -1182,7 +1135,7 @@ module titanite_vtx_tb;
     send_event(directed, event_n17);
     expect_event(directed, event_n17, 0);
     wait_results("event after a reset during an access");
-    expect_counters(1, 0, 0, 0);
+    expect_counters(1, 0, 0);
     expect_idle(0);
   endtask
 
@@ -1242,7 +1195,7 @@ module titanite_vtx_tb;
     if (status[31]) fail($sformatf("STATUS bit 31 set after a port reset alone (%08h)", status));
 
     wait_results("events across port resets");
-    expect_counters(2, 0, 0, 0);
+    expect_counters(2, 0, 0);
     expect_idle(0);
 
     // 3. both resets asserted and released together: the core reset is
@@ -1296,7 +1249,7 @@ module titanite_vtx_tb;
     end
     wait_results("lengths");
     check_step_rows(packet_start.size() - 1);
-    expect_counters(events_expected, 0, 0, 0);
+    expect_counters(events_expected, 0, 0);
     expect_idle(0);
   endtask
 
@@ -1311,22 +1264,21 @@ module titanite_vtx_tb;
     send_case(meet, 0);
     wait_results("meet");
     ready_percent = 100;
-    expect_counters(events_expected, 0, 0, 0);
+    expect_counters(events_expected, 0, 0);
     expect_idle(0);
   endtask
 
   // Framing errors: short events, discarded beats and the dropped flag.
   task automatic run_framing();
     vtx_case framing = load_case("framing");
-    int      shorts = 0, sure, possible;
+    int      shorts = 0;
     watchdog_cycles = 40000;
     start_up();
     enable_core();
     send_case(framing, 0);
     wait_results("framing");
     foreach (framing.res_head[e]) shorts += framing.res[framing.res_head[e]][25];
-    discarded_beats(framing, sure, possible);
-    expect_counters(events_expected, shorts, sure, possible);
+    expect_counters(events_expected, shorts, framing.cfg[18]);
     expect_idle(0);
   endtask
 
