@@ -59,15 +59,12 @@
     "plusargs": [
       "+test=workload",
       "+test=directed",
-      "+test=backpressure +seed=1 +gap_pct=30 +ready_pct=60",
-      "+test=backpressure +seed=2 +gap_pct=60 +ready_pct=20",
       "+test=registers",
       "+test=settings",
       "+test=enable_clear",
       "+test=core_reset",
       "+test=port_reset",
       "+test=framing",
-      "+test=lengths",
       "+test=meet +seed=3 +ready_pct=5"
     ]
   },

@@ -115,7 +115,6 @@ module titanite_vtx_tb;
   real         clk_period_ns   = 1.176;
   string       test_name       = "workload";
   int          seed            = 1;
-  int          gap_percent     = 30;
   int          ready_chance    = 50;
   logic        clk             = 1'b0;
   logic        reg_clk         = 1'b0;
@@ -803,10 +802,10 @@ module titanite_vtx_tb;
 
   // Short and empty events, singular candidates and saturated chi-squares.
   // The step rows are checked after the four smallest events, which hold
-  // the singular candidates.
+  // the singular candidates. The lengths case follows.
   task automatic run_directed();
     vtx_case directed = load_case("directed");
-    watchdog_cycles = 80000;
+    watchdog_cycles = 140000;
     start_up();
     enable_core();
     for (int e = 0; e < 4; e++) begin
@@ -821,21 +820,7 @@ module titanite_vtx_tb;
       expect_event(directed, e, 0);
     end
     wait_results("directed events 4 and on");
-    expect_counters(events_expected, 0, 0);
-    expect_idle(0);
-  endtask
-
-  // Random gaps on the track link and random res_ready.
-  task automatic run_backpressure();
-    vtx_case directed = load_case("directed");
-    watchdog_cycles = 150000;
-    start_up();
-    trk_gap       = gap_percent;
-    ready_percent = ready_chance;
-    enable_core();
-    send_case(directed, 0);
-    wait_results("back-pressure");
-    ready_percent = 100;
+    send_lengths();
     expect_counters(events_expected, 0, 0);
     expect_idle(0);
   endtask
@@ -1238,31 +1223,39 @@ module titanite_vtx_tb;
   // event puts candidates 17000 u to 30000 u out along x, so that the new
   // vertex x lies in the top bit below its 24-bit limit and must still
   // pass the range check.
-  task automatic run_lengths();
+  task automatic send_lengths();
     vtx_case lengths = load_case("lengths");
-    watchdog_cycles = 60000;
-    start_up();
-    enable_core();
     for (int e = 0; e < lengths.trk_head.size(); e++) begin
       send_event(lengths, e);
       expect_event(lengths, e, 0);
     end
     wait_results("lengths");
     check_step_rows(packet_start.size() - 1);
-    expect_counters(events_expected, 0, 0);
-    expect_idle(0);
   endtask
 
   // A slow res_ready holds each packet while the next, mostly empty, event
   // is solved, so that result reads of the vertex state meet solver writes.
+  // The directed case follows twice with random gaps on the track link and
+  // a random res_ready, first light and then heavy.
   task automatic run_meet();
-    vtx_case meet = load_case("meet");
-    watchdog_cycles = 150000;
+    vtx_case meet     = load_case("meet");
+    vtx_case directed = load_case("directed");
+    int      gap [2]   = '{30, 60};
+    int      ready [2] = '{60, 20};
+    watchdog_cycles = 250000;
     start_up();
     ready_percent = ready_chance;
     enable_core();
     send_case(meet, 0);
     wait_results("meet");
+
+    foreach (gap[i]) begin
+      trk_gap       = gap[i];
+      ready_percent = ready[i];
+      send_case(directed, 0);
+      wait_results($sformatf("back-pressure, %0d%% gaps and %0d%% ready", gap[i], ready[i]));
+    end
+    trk_gap       = 0;
     ready_percent = 100;
     expect_counters(events_expected, 0, 0);
     expect_idle(0);
@@ -1290,7 +1283,6 @@ module titanite_vtx_tb;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("gap_pct=%d", gap_percent));
     void'($value$plusargs("ready_pct=%d", ready_chance));
     rng_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     if (rng_state == 0) rng_state = 32'h1;
@@ -1299,14 +1291,12 @@ module titanite_vtx_tb;
     case (test_name)
       "workload":     run_workload();
       "directed":     run_directed();
-      "backpressure": run_backpressure();
       "registers":    run_registers();
       "settings":     run_settings();
       "enable_clear": run_enable_clear();
       "core_reset":   run_core_reset();
       "port_reset":   run_port_reset();
       "framing":      run_framing();
-      "lengths":      run_lengths();
       "meet":         run_meet();
       default:        fail({"unknown test ", test_name});
     endcase
