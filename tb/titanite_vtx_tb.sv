@@ -860,6 +860,19 @@ module titanite_vtx_tb;
     foreach (unmapped[i]) reg_expect(unmapped[i], 0, "unmapped read after a write");
     expect_settings(reset_settings(), "settings after unmapped writes");
 
+    // addresses with bits 1:0 set act as unlisted ones, in the window too
+    for (int b = 1; b < 4; b++) begin
+      reg_expect(ADDR_ID + 16'(b), 0, "unaligned read of ID");
+      reg_expect(ADDR_BETA + 16'(b), 0, "unaligned read of BETA[0]");
+      reg_expect(ADDR_WSUM_MIN + 16'(b), 0, "unaligned read of WSUM_MIN");
+      reg_expect(ADDR_VSTATE + 16'(32 * 3 + b), 0, "unaligned read of the window");
+      reg_write(ADDR_BETA + 16'(b), 32'h0000_0BAD);
+      reg_write(ADDR_CTRL + 16'(b), 32'h0000_0003);
+    end
+    reg_expect(ADDR_BETA, setting_reset(0), "BETA[0] after unaligned writes");
+    reg_expect(ADDR_CTRL, 0, "CTRL after unaligned writes");
+    reg_expect(ADDR_STATUS, 0, "STATUS after unaligned writes");
+
     // read-only registers ignore writes
     for (int a = 0; a < 8; a++)
       if (16'(4 * a) != ADDR_CTRL) reg_write(16'(4 * a), 32'hFFFF_FFFF);
@@ -938,7 +951,7 @@ module titanite_vtx_tb;
     logic [31:0] status;
     int          held_beats, held_results;
     longint      start;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 150000;
     start_up();
     write_settings(case_settings(beta_min));
     reg_write(ADDR_CTRL, 32'h3);
@@ -964,7 +977,115 @@ module titanite_vtx_tb;
     wait_results("events after the enable bit is set again");
     expect_counters(events_expected, 0, 0);
     expect_idle(1);
+
+    // the cases below hold model results for the reset values
+    write_settings(reset_settings());
+    reg_write(ADDR_CTRL, 32'h3);
+    clear_while_loading(2);
+    clear_at_start(2);
   endtask
+
+  // The enable bit cleared with an event partly loaded: the receiver keeps
+  // its place, takes nothing while the bit is clear, and the event loads on
+  // when it is set again. The link stops after k beats, or, for odd k, goes
+  // on offering beats with gaps while the write travels.
+  task automatic clear_while_loading(input int generation);
+    vtx_case     directed = load_case("directed");
+    int          event_17 = event_with_tracks(directed, 17);
+    int          beats    = trk_end(directed, event_17) - directed.trk_head[event_17];
+    int          stop_at [6] = '{1, 3, 5, 6, 38, 20};
+    int          base, taken;
+    logic [31:0] status;
+    foreach (stop_at[k]) begin
+      base      = trk_taken;
+      trk_limit = base + stop_at[k];
+      send_event(directed, event_17);
+      expect_event(directed, event_17, generation);
+      while (trk_taken < trk_limit) @(posedge clk);
+      if (k % 2 == 1) begin
+        trk_gap   = 70;
+        trk_limit = 32'h7FFF_FFFF;
+      end
+      reg_write(ADDR_CTRL, 32'h0);
+      trk_limit = 32'h7FFF_FFFF;
+      taken     = trk_taken - base;
+      repeat (100) @(posedge clk);
+      trk_gap = 0;
+      reg_read(ADDR_STATUS, status);
+      if (k % 2 == 0 && taken != stop_at[k])
+        fail($sformatf("enable clear after %0d beats: %0d beats taken", stop_at[k], taken));
+      if (trk_taken - base != taken)
+        fail($sformatf("enable clear after %0d beats: %0d beats taken while the bit was clear",
+                       stop_at[k], trk_taken - base - taken));
+      if (taken < beats && (status & 32'h5) != 32'h0)
+        fail($sformatf("enable clear after %0d beats: STATUS %08h shows a loaded or running event",
+                       taken, status));
+      if (taken < beats && expect_queue.size() != res_end(directed, event_17) - directed.res_head[event_17])
+        fail($sformatf("enable clear after %0d beats: a packet left before the event was loaded", taken));
+      $display("titanite_vtx_tb: enable cleared after %0d of %0d beats", taken, beats);
+      reg_write(ADDR_CTRL, 32'h1);
+      wait_results($sformatf("event loaded on after an enable clear at beat %0d", taken));
+    end
+    expect_counters(events_expected, 0, 0);
+  endtask
+
+  // The enable bit cleared at the edge where a loaded event would start.
+  // The write's request leaves at a fixed point, and the event's last beat
+  // is offered at a swept time around the write's clearing edge. The start
+  // takes the bit as it was: the event runs to its end (S), or stays loaded
+  // until the bit is set again (L); with the bit already clear, the last
+  // beat waits on the link (P). The sweep must see S and L.
+  task automatic clear_at_start(input int generation);
+    vtx_case     directed = load_case("directed");
+    int          event_3  = event_with_tracks(directed, 3);
+    int          beats    = trk_end(directed, event_3) - directed.trk_head[event_3];
+    int          packet   = res_end(directed, event_3) - directed.res_head[event_3];
+    logic [31:0] status, value;
+    string       outcome = "";
+    for (int step = 0; step < 32; step++) begin
+      trk_limit = trk_taken + beats - 1;
+      send_event(directed, event_3);
+      expect_event(directed, event_3, generation);
+      while (trk_taken < trk_limit) @(posedge clk);
+      fork
+        reg_access(1'b1, ADDR_CTRL, 32'h0, value);
+        begin
+          @(negedge reg_clk);
+          #(10.0 + 1.25 * step);
+          trk_limit = 32'h7FFF_FFFF;
+        end
+      join
+      repeat (60) @(posedge clk);
+      reg_read(ADDR_STATUS, status);
+      if (trk_queue.size() > 0) begin
+        outcome = {outcome, "P"};
+        if ((status & 32'h5) != 32'h0 || expect_queue.size() != packet)
+          fail($sformatf("enable clear before the last beat: STATUS %08h, %0d result beats taken",
+                         status, packet - expect_queue.size()));
+      end else if (status[0] || status[3] || expect_queue.size() < packet) begin
+        outcome = {outcome, "S"};
+        wait_results("event started at an enable clear");
+      end else begin
+        outcome = {outcome, "L"};
+        repeat (200) @(posedge clk);
+        reg_read(ADDR_STATUS, status);
+        if ((status & 32'h5) != 32'h4 || expect_queue.size() != packet)
+          fail($sformatf("enable clear at a start: event neither started nor loaded, STATUS %08h", status));
+      end
+      reg_write(ADDR_CTRL, 32'h1);
+      wait_results("event after an enable clear at its start");
+    end
+    $display("titanite_vtx_tb: enable clear, last beat 10 ns + 1.25 ns steps after the request: %s", outcome);
+    if (!has_char(outcome, "S") || !has_char(outcome, "L"))
+      fail("enable clear at a start: the sweep did not cross the start");
+    expect_counters(events_expected, 0, 0);
+  endtask
+
+  function automatic bit has_char(string text, string c);
+    for (int i = 0; i < text.len(); i++)
+      if (text.substr(i, i) == c) return 1'b1;
+    return 1'b0;
+  endfunction
 
   // Settings changed under traffic: the running event keeps its set, the
   // next uses the applied one, and staged writes leave the pending set.
