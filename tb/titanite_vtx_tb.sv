@@ -1031,7 +1031,8 @@ module titanite_vtx_tb;
 
   // The enable bit cleared at the edge where a loaded event would start.
   // The write's request leaves at a fixed point, and the event's last beat
-  // is offered at a swept time around the write's clearing edge. The start
+  // is offered from 10 ns before it to 29 ns after it in 1.25 ns steps,
+  // across the write's clearing edge. The start
   // takes the bit as it was: the event runs to its end (S), or stays loaded
   // until the bit is set again (L); with the bit already clear, the last
   // beat waits on the link (P). The sweep must see S and L.
@@ -1048,10 +1049,13 @@ module titanite_vtx_tb;
       expect_event(directed, event_3, generation);
       while (trk_taken < trk_limit) @(posedge clk);
       fork
-        reg_access(1'b1, ADDR_CTRL, 32'h0, value);
         begin
           @(negedge reg_clk);
-          #(10.0 + 1.25 * step);
+          reg_access(1'b1, ADDR_CTRL, 32'h0, value);
+        end
+        begin
+          @(negedge reg_clk);
+          #(1.25 * step);
           trk_limit = 32'h7FFF_FFFF;
         end
       join
@@ -1075,7 +1079,7 @@ module titanite_vtx_tb;
       reg_write(ADDR_CTRL, 32'h1);
       wait_results("event after an enable clear at its start");
     end
-    $display("titanite_vtx_tb: enable clear, last beat 10 ns + 1.25 ns steps after the request: %s", outcome);
+    $display("titanite_vtx_tb: enable clear, last beat from 10 ns before the request: %s", outcome);
     if (!has_char(outcome, "S") || !has_char(outcome, "L"))
       fail("enable clear at a start: the sweep did not cross the start");
     expect_counters(events_expected, 0, 0);
