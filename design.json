@@ -65,7 +65,10 @@
       "+test=core_reset",
       "+test=port_reset",
       "+test=framing",
-      "+test=meet +seed=3 +ready_pct=5"
+      "+test=meet +seed=3 +ready_pct=5",
+      "+test=reset_edges",
+      "+test=read_reset",
+      "+test=reset_order"
     ]
   },
   "spec": "doc/specification.rst",

@@ -206,9 +206,8 @@ module titanite_vtx_tb;
   longint watchdog_cycles     = 100000;
   bit     checks_on           = 1'b0;
   bit     reg_checks_on       = 1'b0;
-  bit     core_reset_window   = 1'b0;
-  int     core_release_edges  = 0;
   bit     enable_clear_known  = 1'b0;
+  int     events_expected     = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -218,13 +217,57 @@ module titanite_vtx_tb;
       finish_run();
     end
 
-  // The reset window ends eight core cycles after the release.
-  always @(posedge clk)
-    if (!rst_n) core_release_edges = 0;
-    else if (core_reset_window) begin
-      core_release_edges++;
-      if (core_release_edges >= 8) core_reset_window = 1'b0;
+  // ==========================================================================
+  // Reset edges
+  // ==========================================================================
+
+  // Edge k after a pin falls is the k-th rising edge of the domain's clock
+  // after the fall. The domain's logic is in reset from edge 2 after the fall
+  // and out of reset from edge 4 after the rise, and its handshake outputs
+  // are low from edge 2 after the fall to edge 4 after the rise. The
+  // power-up reset has no fall and is not judged, because outputs are
+  // unknown until its first edges.
+  bit      core_counting      = 1'b0;
+  int      core_fall_edge     = 0;
+  int      core_rise_edge     = 0;
+  int      core_resets        = 0;
+  realtime core_fall_time     = 0.0;
+  realtime core_out_time      = 0.0;
+  bit      core_reg_counting  = 1'b0;
+  int      core_fall_reg_edge = 0;
+  bit      core_blocks_ack    = 1'b0;
+
+  bit      port_counting      = 1'b0;
+  int      port_fall_edge     = 0;
+  int      port_rise_edge     = 0;
+  int      port_resets        = 0;
+
+  realtime ack_time           = 0.0;
+  int      ack_core_edge      = 0;
+
+  always @(negedge rst_n)
+    if ($realtime > 0.0) begin
+      core_counting      = 1'b1;
+      core_fall_edge     = 0;
+      core_rise_edge     = 0;
+      core_fall_time     = $realtime;
+      core_reg_counting  = 1'b1;
+      core_fall_reg_edge = 0;
+      core_resets++;
     end
+
+  always @(negedge reg_rst_n)
+    if ($realtime > 0.0) begin
+      port_counting  = 1'b1;
+      port_fall_edge = 0;
+      port_rise_edge = 0;
+      port_resets++;
+    end
+
+  function automatic string edge_name(int fall_edge, int rise_edge, string pin);
+    if (rise_edge == 0) return $sformatf("edge %0d after %s falls", fall_edge, pin);
+    return $sformatf("edge %0d after %s rises", rise_edge, pin);
+  endfunction
 
   // ==========================================================================
   // Track link driver
@@ -264,7 +307,22 @@ module titanite_vtx_tb;
   end
 
   // ==========================================================================
-  // Result link monitor
+  // Result link driver
+  // ==========================================================================
+
+  int ready_percent = 100;
+  int ready_period  = 0;
+  bit ready_hold    = 1'b0;
+
+  // res_ready keeps its pattern through core resets.
+  always @(posedge clk)
+    if (ready_hold)                res_ready <= 1'b0;
+    else if (ready_period > 0)     res_ready <= (cycle % ready_period) == 0;
+    else if (ready_percent >= 100) res_ready <= 1'b1;
+    else                           res_ready <= chance(ready_percent);
+
+  // ==========================================================================
+  // Core-side rules and result monitor
   // ==========================================================================
 
   logic [65:0] expect_queue [$];
@@ -272,12 +330,42 @@ module titanite_vtx_tb;
   int          packet_start [$];
   int          beats_taken    = 0;
   int          beat_in_packet = 0;
-  int          ready_percent  = 100;
-  int          ready_period   = 0;
-  bit          ready_hold     = 1'b0;
 
+  bit          held_valid    = 1'b0;
+  logic [65:0] held_beat     = '0;
+  bit          in_packet     = 1'b0;
+  int          packet_length = 0;
+  int          packet_count  = 0;
+
+  // A beat taken at edge 1 after rst_n falls belongs to the packet that the
+  // reset cuts, so the expectations are dropped only at edge 2.
   always @(posedge clk) begin
-    if (checks_on && !core_reset_window && res_valid && res_ready) begin
+    bit core_held;
+    core_held = 1'b0;
+    if (core_counting) begin
+      if (!rst_n) core_fall_edge++;
+      else        core_rise_edge++;
+      core_held = core_fall_edge >= 2 && core_rise_edge <= 4;
+      if (core_fall_edge == 2 && core_rise_edge == 0) begin
+        expect_queue.delete();
+        events_expected = 0;
+        in_packet       = 1'b0;
+        held_valid      = 1'b0;
+      end
+      if (core_rise_edge == 4) begin
+        core_counting   = 1'b0;
+        core_out_time   = $realtime;
+        core_blocks_ack = 1'b0;
+      end
+    end
+
+    // transfers in reset
+    if (core_held && (trk_ready !== 1'b0 || res_valid !== 1'b0))
+      fail($sformatf("trk_ready %b and res_valid %b at clk %s", trk_ready, res_valid,
+                     edge_name(core_fall_edge, core_rise_edge, "rst_n")));
+
+    // result beats against the model
+    if (checks_on && !core_held && res_valid === 1'b1 && res_ready) begin
       logic [65:0] got;
       got = {res_first, res_last, res_data};
       if (res_first) begin
@@ -300,40 +388,21 @@ module titanite_vtx_tb;
       beat_in_packet++;
     end
 
-    if (core_reset_window || ready_hold) res_ready <= 1'b0;
-    else if (ready_period > 0)           res_ready <= (cycle % ready_period) == 0;
-    else if (ready_percent >= 100)       res_ready <= 1'b1;
-    else                                 res_ready <= chance(ready_percent);
-  end
-
-  // ==========================================================================
-  // Result link rules
-  // ==========================================================================
-
-  bit          held_valid    = 1'b0;
-  logic [65:0] held_beat     = '0;
-  bit          in_packet     = 1'b0;
-  int          packet_length = 0;
-  int          packet_count  = 0;
-
-  // A beat offered and not taken stays offered and unchanged.
-  always @(posedge clk) begin
-    if (checks_on && !core_reset_window && held_valid) begin
+    // a beat offered and not taken stays offered and unchanged
+    if (checks_on && !core_held && held_valid) begin
       if (res_valid !== 1'b1)
         fail("res_valid fell before its beat was taken");
       else if ({res_first, res_last, res_data} !== held_beat)
         fail($sformatf("result beat changed while held: %017h became %017h",
                        held_beat, {res_first, res_last, res_data}));
     end
-    held_valid <= checks_on && !core_reset_window && res_valid && !res_ready;
-    held_beat  <= {res_first, res_last, res_data};
-  end
+    held_valid = checks_on && !core_held && res_valid === 1'b1 && !res_ready;
+    held_beat  = {res_first, res_last, res_data};
 
-  // Packets are a header, eight records of four beats and two beats a track.
-  always @(posedge clk) begin
-    if (core_reset_window || !checks_on) begin
+    // packets are a header, eight records of four beats and two beats a track
+    if (core_held || !checks_on) begin
       in_packet = 1'b0;
-    end else if (res_valid && res_ready) begin
+    end else if (res_valid === 1'b1 && res_ready) begin
       if (!in_packet) begin
         if (!res_first) fail("result beat outside a packet without res_first");
         if (res_data[24:16] > 256)
@@ -353,34 +422,16 @@ module titanite_vtx_tb;
   end
 
   // ==========================================================================
-  // Reset, enable, scan and X rules
+  // Enable, scan and X rules
   // ==========================================================================
 
-  int core_reset_edges = 0;
-  int reg_reset_edges  = 0;
-
-  // The synchronizers take a few edges, so only later edges are judged.
-  always @(posedge clk) begin
-    if ((!rst_n && core_reset_edges >= 4) || (rst_n && core_reset_edges >= 5))
-      if (trk_ready !== 1'b0 || res_valid !== 1'b0)
-        fail("trk_ready or res_valid high while the core is in reset");
-    core_reset_edges <= rst_n ? 0 : core_reset_edges + 1;
-  end
-
-  always @(posedge reg_clk) begin
-    if ((!reg_rst_n && reg_reset_edges >= 4) || (reg_rst_n && reg_reset_edges >= 5))
-      if (reg_ack !== 1'b0 || reg_rdata !== 32'h0)
-        fail("reg_ack or reg_rdata not zero while the register port is in reset");
-    reg_reset_edges <= reg_rst_n ? 0 : reg_reset_edges + 1;
-  end
-
   always @(posedge clk)
-    if (checks_on) begin
+    if (checks_on && !core_counting) begin
       if ($isunknown(trk_ready) || $isunknown(res_valid))
         fail("trk_ready or res_valid unknown after reset");
       if (res_valid === 1'b1 && $isunknown({res_first, res_last, res_data}))
         fail("result beat unknown while res_valid is high");
-      if (enable_clear_known && rst_n && trk_ready !== 1'b0)
+      if (enable_clear_known && trk_ready !== 1'b0)
         fail("trk_ready high while the enable bit is clear");
       if (scan_out !== 8'h00)
         fail($sformatf("scan_out is %02h outside test mode", scan_out));
@@ -394,9 +445,43 @@ module titanite_vtx_tb;
   bit reg_open_write = 1'b0;
   bit last_reg_ack   = 1'b0;
 
+  // From edge 2 after rst_n falls the port must hold reg_ack low until the
+  // core is out of reset, because an acknowledge in that window belongs to
+  // an access that the reset may have cut. A core reset that ends before
+  // that edge sets no window.
   always @(posedge reg_clk) begin
-    if (!reg_rst_n || !reg_checks_on) begin
-      reg_open <= 1'b0;
+    bit port_held, ack_held;
+    port_held = 1'b0;
+    ack_held  = 1'b0;
+    if (port_counting) begin
+      if (!reg_rst_n) port_fall_edge++;
+      else            port_rise_edge++;
+      port_held = port_fall_edge >= 2 && port_rise_edge < 4;
+      ack_held  = port_fall_edge >= 2 && port_rise_edge <= 4;
+      if (port_rise_edge == 4) port_counting = 1'b0;
+    end
+    if (core_reg_counting) begin
+      core_fall_reg_edge++;
+      if (core_fall_reg_edge == 2) core_blocks_ack = core_counting;
+    end
+
+    if (ack_held && reg_ack !== 1'b0)
+      fail($sformatf("reg_ack %b at reg_clk %s", reg_ack,
+                     edge_name(port_fall_edge, port_rise_edge, "reg_rst_n")));
+    if (port_fall_edge >= 3 && ack_held && reg_rdata !== 32'h0)
+      fail($sformatf("reg_rdata %08h at reg_clk %s", reg_rdata,
+                     edge_name(port_fall_edge, port_rise_edge, "reg_rst_n")));
+    if (core_blocks_ack && reg_ack !== 1'b0)
+      fail($sformatf("reg_ack %b at reg_clk edge %0d after rst_n falls, before the core is out of reset",
+                     reg_ack, core_fall_reg_edge));
+    if (reg_ack === 1'b1) begin
+      ack_time      = $realtime;
+      ack_core_edge = core_fall_reg_edge;
+    end
+
+    // one acknowledge for each access
+    if (port_held || !reg_checks_on || (!reg_rst_n && !port_counting)) begin
+      reg_open = 1'b0;
     end else begin
       if ($isunknown(reg_ack)) fail("reg_ack unknown after reset");
       if (reg_ack === 1'b1) begin
@@ -404,13 +489,13 @@ module titanite_vtx_tb;
         if (!reg_open)    fail("reg_ack without an access");
         if (reg_open_write && reg_rdata !== 32'h0)
           fail($sformatf("reg_rdata %08h on the acknowledge of a write", reg_rdata));
-        reg_open <= 1'b0;
+        reg_open = 1'b0;
       end else if (reg_req && !reg_open) begin
-        reg_open       <= 1'b1;
-        reg_open_write <= reg_we;
+        reg_open       = 1'b1;
+        reg_open_write = reg_we;
       end
     end
-    last_reg_ack <= reg_rst_n && reg_ack === 1'b1;
+    last_reg_ack = !ack_held && reg_ack === 1'b1;
   end
 
   // ==========================================================================
@@ -575,7 +660,6 @@ module titanite_vtx_tb;
   // Stimulus and expectations
   // ==========================================================================
 
-  int          events_expected = 0;
   logic [71:0] last_seed_vertex [8];
 
   function automatic void send_event(vtx_case c, int e);
@@ -589,11 +673,15 @@ module titanite_vtx_tb;
     end
   endfunction
 
-  // The header's settings generation is the bench's own expectation.
-  function automatic void expect_event(vtx_case c, int e, int generation);
+  // The header's settings generation is the bench's own expectation, and so
+  // is its dropped flag when beats were discarded before the event.
+  function automatic void expect_event(vtx_case c, int e, int generation, int dropped = -1);
     for (int i = c.res_head[e]; i < res_end(c, e); i++) begin
       logic [65:0] beat = c.res[i];
-      if (i == c.res_head[e]) beat[39:32] = generation[7:0];
+      if (i == c.res_head[e]) begin
+        beat[39:32] = generation[7:0];
+        if (dropped >= 0) beat[26] = dropped[0];
+      end
       expect_queue.push_back(beat);
     end
     events_expected++;
@@ -638,15 +726,16 @@ module titanite_vtx_tb;
     checks_on          = 1'b1;
   endtask
 
-  // A core reset empties the link queues: what was in flight is lost.
-  task automatic core_reset_assert();
+  // trk_valid, res_ready and reg_req stay as they are across the first
+  // edges. With flush set, the track queue is emptied after edge 3, so that
+  // beats queued later wait for the release.
+  task automatic core_reset_assert(input real phase = 0.3, input bit flush = 1'b1);
     @(posedge clk);
-    #(clk_period_ns * 0.3);
-    rst_n             = 1'b0;
-    core_reset_window = 1'b1;
-    trk_flush         = 1'b1;
-    expect_queue.delete();
-    events_expected   = 0;
+    #(clk_period_ns * phase);
+    rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    if (flush) trk_flush = 1'b1;
+    @(posedge clk);
   endtask
 
   task automatic core_reset_release(input int edges);
@@ -1338,6 +1427,81 @@ module titanite_vtx_tb;
     if (status !== 32'h0)
       fail($sformatf("STATUS is %08h after a core reset then a port reset alone", status));
     reg_expect(ADDR_CUT + 16'd8, 32'h0666, "CUT[2] kept through a port reset alone");
+
+    // 5. reg_req held through a port reset while its fields change at every
+    // cycle: no register changes in the reset, and the request starts one
+    // access at edge 4 after the rise, with the fields of that edge
+    held_request(1'b0);
+    held_request(1'b1);
+  endtask
+
+  // With busy set, a write of CUT[0] is in the port when reg_rst_n falls; it
+  // may complete in the core or be dropped.
+  task automatic held_request(input bit busy);
+    vtx_settings set = new;
+    logic [31:0] value, final_value;
+    realtime     edge_4;
+    int          cycles;
+    foreach (set.value[i]) set.value[i] = (32'h0310 + 32'h0101 * i + 32'h20 * busy) & setting_mask(i);
+    final_value = 32'h2B00 + busy;
+    write_settings(set);
+    reg_write(ADDR_CTRL, 32'h1);
+
+    @(negedge reg_clk);
+    if (busy) begin
+      reg_req   = 1'b1;
+      reg_we    = 1'b1;
+      reg_addr  = ADDR_CUT;
+      reg_wdata = 32'h0ABC;
+    end
+    @(posedge reg_clk);
+    #2.5 reg_rst_n = 1'b0;
+
+    // new fields after edge 1, at every falling edge until edge 3 after the rise
+    @(posedge reg_clk);
+    for (int k = 0; k < 6; k++) begin
+      @(negedge reg_clk);
+      reg_req   = 1'b1;
+      reg_we    = (k == 5) || random32() % 2 == 1;
+      reg_addr  = (k == 5) ? ADDR_CUT + 16'd8 : setting_address(random32() % SETTINGS);
+      reg_wdata = (k == 5) ? ~final_value : random32();
+      if (k == 2) begin
+        @(posedge reg_clk);
+        #2.5 reg_rst_n = 1'b1;
+      end
+    end
+    @(negedge reg_clk);
+    reg_we    = 1'b1;
+    reg_addr  = ADDR_CUT + 16'd8;
+    reg_wdata = final_value;
+    @(posedge reg_clk);
+    edge_4 = $realtime;
+    #0.1;
+    if (port_counting || port_rise_edge != 4)
+      fail($sformatf("held request: bench out of step, edge %0d after the rise", port_rise_edge));
+
+    cycles = 0;
+    do begin
+      @(negedge reg_clk);
+      cycles++;
+    end while (reg_ack !== 1'b1 && cycles < 400);
+    reg_idle();
+    @(posedge reg_clk);
+    #0.1;
+    if (ack_time <= edge_4)
+      fail("held request through a port reset never acknowledged");
+    else if (cycles > ACCESS_CYCLES)
+      fail($sformatf("held request acknowledged %0d reg_clk cycles after the port left reset", cycles));
+
+    set.value[8] = final_value;
+    for (int i = 0; i < SETTINGS; i++) begin
+      reg_read(setting_address(i), value);
+      if (value !== set.value[i] && !(busy && i == 6 && value === 32'h0ABC))
+        fail($sformatf("held request through a port reset: %04h reads %08h, expected %08h",
+                       setting_address(i), value, set.value[i]));
+    end
+    reg_expect(ADDR_CTRL, 32'h1, "CTRL after a held request through a port reset");
+    expect_status_bit(1'b0, "port reset with a held request");
   endtask
 
   // Weight scales of 2^0 to 2^-10, d0 weights down to 2^-14 of the z0
@@ -1400,6 +1564,262 @@ module titanite_vtx_tb;
     expect_idle(0);
   endtask
 
+  // Core reset in the first edges of a transfer. The reset falls at four clk
+  // phases, inside an event's beats and inside a packet, with trk_valid,
+  // res_ready and reg_req held. The rest of a cut event stays offered and
+  // must be discarded, so that only the next event gives a packet.
+  task automatic run_reset_edges();
+    vtx_case     directed    = load_case("directed");
+    int          long_event  = event_with_tracks(directed, 17);
+    int          short_event = event_with_tracks(directed, 3);
+    real         phase [4]   = '{0.05, 0.3, 0.55, 0.8};
+    int          load_at [3] = '{1, 3, 20};
+    int          send_at [3] = '{0, 7, 40};
+    int          base, left;
+    logic [31:0] status;
+    watchdog_cycles = 300000;
+    start_up();
+
+    foreach (phase[p])
+      for (int at = 0; at < 6; at++) begin
+        bit in_load = at < 3;
+        enable_core();
+        start_traffic();
+        send_event(directed, long_event);
+        if (in_load) begin
+          base = trk_taken;
+          while (trk_taken < base + load_at[at]) @(posedge clk);
+        end else begin
+          expect_event(directed, long_event, 0);
+          base = beats_taken;
+          while (res_valid !== 1'b1 || beats_taken < base + send_at[at - 3]) @(posedge clk);
+        end
+        core_reset_assert(phase[p], 1'b0);
+        core_reset_release(3);
+        repeat (40) @(posedge reg_clk);
+        stop_traffic();
+
+        left = trk_queue.size();
+        if (in_load)
+          $display("titanite_vtx_tb: core reset at phase %0.2f after %0d beats of an event, %0d left",
+                   phase[p], trk_taken - base, left);
+        else
+          $display("titanite_vtx_tb: core reset at phase %0.2f after %0d beats of a packet",
+                   phase[p], beats_taken - base);
+        expect_reset_seen();
+        send_event(directed, short_event);
+        expect_event(directed, short_event, 0, left > 0);
+        enable_core();
+        wait_results("event after a core reset");
+        reg_expect(ADDR_EVENTS, 1, "EVENTS after a core reset");
+        reg_expect(ADDR_DROPPED_BEATS, left, "DROPPED_BEATS after a core reset");
+      end
+
+    // port resets across register traffic, the fall swept over a reg_clk cycle
+    start_traffic();
+    for (int step = 0; step < 16; step++) begin
+      repeat (3 + step % 5) @(posedge reg_clk);
+      #(0.3 + 10.0 * step / 16.0);
+      reg_rst_n = 1'b0;
+      repeat (4) @(posedge reg_clk);
+      #2.0;
+      reg_rst_n = 1'b1;
+    end
+    repeat (20) @(posedge reg_clk);
+    stop_traffic();
+    $display("titanite_vtx_tb: %0d register rounds across resets", traffic_rounds);
+    reg_read(ADDR_STATUS, status);
+    if (status[31]) fail($sformatf("STATUS bit 31 set after port resets alone (%08h)", status));
+  endtask
+
+  // A read of BETA[0] met by a core reset of three clk edges, the fall
+  // swept in 1/16 reg_clk steps from 1 to 5 cycles after reg_req rises,
+  // 0.1 ns off the reg_clk edges so that no fall lands on one. An
+  // acknowledge before edge 2 after the fall must carry the written value;
+  // a later one comes from the access repeated after the reset and carries
+  // the reset value. Writes are swept the same way: a write acknowledged
+  // before edge 2 is undone by the reset.
+  task automatic run_read_reset();
+    logic [31:0] value;
+    logic [31:0] written;
+    realtime     fall, delay, judged_time;
+    int          judged_edge;
+    string       outcome;
+    watchdog_cycles = 300000;
+    start_up();
+
+    outcome = "";
+    for (int step = 0; step < 64; step++) begin
+      written = 32'h1200 + step;
+      delay   = 10.1 + step * 10.0 / 16.0;
+      reg_write(ADDR_BETA, written);
+      fork
+        reg_access(1'b0, ADDR_BETA, 32'h0, value, 1'b0);
+        pulse_core_reset(delay, fall);
+      join
+      @(posedge reg_clk);
+      #0.1;
+      outcome = {outcome, judge_reset_access(fall, value, written, setting_reset(0), "read")};
+      reg_expect(ADDR_ID, ID_VALUE, "ID after a read met a core reset");
+    end
+    $display("titanite_vtx_tb: reads met by a core reset, E completed before, L after it: %s", outcome);
+    expect_reset_seen();
+
+    outcome = "";
+    for (int step = 0; step < 64; step++) begin
+      written = 32'h5A00 + step;
+      delay   = 10.1 + step * 10.0 / 16.0;
+      fork
+        reg_access(1'b1, ADDR_BETA, written, value, 1'b0);
+        pulse_core_reset(delay, fall);
+      join
+      @(posedge reg_clk);
+      #0.1;
+      judged_time = ack_time;
+      judged_edge = ack_core_edge;
+      reg_read(ADDR_BETA, value);
+      ack_time      = judged_time;
+      ack_core_edge = judged_edge;
+      outcome = {outcome, judge_reset_access(fall, value, setting_reset(0), written, "write")};
+      expect_reset_seen();
+      reg_expect(ADDR_ID, ID_VALUE, "ID after a write met a core reset");
+    end
+    $display("titanite_vtx_tb: writes met by a core reset, E completed before, L after it: %s", outcome);
+  endtask
+
+  task automatic pulse_core_reset(input realtime delay, output realtime fall);
+    @(negedge reg_clk);
+    #(delay);
+    fall  = $realtime;
+    rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    #(clk_period_ns * 0.25);
+    rst_n              = 1'b1;
+    enable_clear_known = 1'b1;
+  endtask
+
+  // early: the value expected when the acknowledge comes before edge 2
+  // after the fall; late: the value after the access repeated after reset.
+  // The master sees reg_ack half a cycle before the edge that samples it,
+  // so callers wait for that edge first.
+  function automatic string judge_reset_access(realtime fall, logic [31:0] value,
+                                               logic [31:0] early, logic [31:0] late,
+                                               string what);
+    bit is_late = ack_time > fall && ack_core_edge >= 2;
+    if (is_late && ack_time < core_out_time)
+      fail($sformatf("%s met by a core reset acknowledged at %0.3f ns, before the core left reset at %0.3f ns",
+                     what, ack_time, core_out_time));
+    if (value !== (is_late ? late : early)) begin
+      fail($sformatf("%s met by a core reset at %0.3f ns, acknowledged at reg_clk edge %0d after the fall: value %08h, expected %08h",
+                     what, fall, ack_core_edge, value, is_late ? late : early));
+      return "!";
+    end
+    return is_late ? "L" : "E";
+  endfunction
+
+  // Every order and overlap of the two resets leaves STATUS bit 31 set; only
+  // a port reset with no core reset at any time during it clears the bit.
+  task automatic run_reset_order();
+    watchdog_cycles = 60000;
+
+    // power-up with reg_rst_n released after rst_n
+    reg_idle();
+    repeat (5) @(posedge reg_clk);
+    #2.0 rst_n = 1'b1;
+    enable_clear_known = 1'b1;
+    checks_on          = 1'b1;
+    repeat (3) @(posedge reg_clk);
+    #2.0 reg_rst_n = 1'b1;
+    reg_checks_on = 1'b1;
+    expect_status_bit(1'b1, "power-up with reg_rst_n released after rst_n");
+
+    //              core fall, rise  port fall, rise (ns)
+    overlap_resets( 0.0,  40.0,       0.0,  70.0, "both fall, core released first");
+    overlap_resets( 0.0,  70.0,       0.0,  40.0, "both fall, port released first");
+    overlap_resets( 0.0,  50.0,       0.0,  50.0, "both fall and rise together");
+    overlap_resets( 0.0,  40.0,      20.0,  80.0, "port reset starts in the core reset and ends after it");
+    overlap_resets( 0.0,  80.0,      20.0,  60.0, "port reset inside the core reset");
+    overlap_resets(25.3,  28.9,       0.0,  60.0, "core reset of three clk edges inside a port reset");
+    overlap_resets(20.0,  70.0,       0.0,  40.0, "core reset starts in the port reset and ends after it");
+    overlap_resets(80.0, 100.0,       0.0,  40.0, "core reset after a port reset has ended");
+
+    // a port reset alone, well after a core reset
+    overlap_resets(0.0, 10.0, 200.0, 240.0, "port reset alone after a core reset", 1'b0);
+  endtask
+
+  task automatic overlap_resets(input real core_fall, input real core_rise,
+                                input real port_fall, input real port_rise,
+                                input string what, input bit seen = 1'b1);
+    @(posedge reg_clk);
+    #2.0;
+    fork
+      begin
+        #(core_fall) rst_n = 1'b0;
+        #(core_rise - core_fall) rst_n = 1'b1;
+        enable_clear_known = 1'b1;
+      end
+      begin
+        #(port_fall) reg_rst_n = 1'b0;
+        #(port_rise - port_fall) reg_rst_n = 1'b1;
+      end
+    join
+    expect_status_bit(seen, what);
+  endtask
+
+  task automatic expect_status_bit(input bit seen, input string what);
+    logic [31:0] status;
+    reg_read(ADDR_STATUS, status);
+    if (status[31] !== seen)
+      fail($sformatf("%s: STATUS is %08h, bit 31 should be %0b", what, status, seen));
+    reg_read(ADDR_STATUS, status);
+    if (status[31] !== 1'b0)
+      fail($sformatf("%s: STATUS bit 31 still set after a read returned it", what));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register traffic across resets
+  // --------------------------------------------------------------------------
+
+  // Back-to-back accesses keep reg_req high across every reset edge. Each
+  // round writes CUT[1] and reads ID, CUT[1] and an unmapped address. CUT[1]
+  // may only have gone back to 576 if a core reset fell since the write.
+  bit traffic_on     = 1'b0;
+  bit traffic_busy   = 1'b0;
+  int traffic_rounds = 0;
+
+  task automatic start_traffic();
+    traffic_on = 1'b1;
+    fork
+      register_traffic();
+    join_none
+    wait (traffic_busy);
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 1'b0;
+    wait (!traffic_busy);
+  endtask
+
+  task automatic register_traffic();
+    logic [31:0] value, written;
+    int          resets_before;
+    traffic_busy = 1'b1;
+    while (traffic_on) begin
+      written       = 32'h8000 | 32'(traffic_rounds % 32768);
+      resets_before = core_resets;
+      reg_access(1'b1, ADDR_CUT + 16'd4, written, value, 1'b0);
+      reg_access(1'b0, ADDR_ID, 32'h0, value, 1'b0);
+      if (value !== ID_VALUE) fail($sformatf("ID read as %08h in register traffic", value));
+      reg_access(1'b0, ADDR_CUT + 16'd4, 32'h0, value, 1'b0);
+      if (value !== written && !(core_resets != resets_before && value === 32'd576))
+        fail($sformatf("CUT[1] read as %08h after a write of %08h", value, written));
+      reg_access(1'b0, 16'h0068, 32'h0, value, 1'b0);
+      if (value !== 32'h0) fail($sformatf("unmapped address read as %08h in register traffic", value));
+      traffic_rounds++;
+    end
+    traffic_busy = 1'b0;
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -1423,6 +1843,9 @@ module titanite_vtx_tb;
       "port_reset":   run_port_reset();
       "framing":      run_framing();
       "meet":         run_meet();
+      "reset_edges":  run_reset_edges();
+      "read_reset":   run_read_reset();
+      "reset_order":  run_reset_order();
       default:        fail({"unknown test ", test_name});
     endcase
     repeat (50) @(posedge clk);
