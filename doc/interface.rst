@@ -13,33 +13,33 @@ The block has the ports below. Every port except clk, reg_clk and the
 resets is sampled or driven on the rising edge of the clock in the third
 column.
 
-==============  =====  =========  =====  ====================================
-Port            Dir    Clock      Edge   Function
-==============  =====  =========  =====  ====================================
-clk             in     -          south  core clock, 850 MHz
-rst_n           in     async      south  core reset, active low
-trk_data[95:0]  in     clk        west   track beat
-trk_first       in     clk        west   first header beat of an event
-trk_valid       in     clk        west   beat valid
-trk_ready       out    clk        west   beat accepted when valid and ready
-res_data[63:0]  out    clk        notch  result beat
-res_first       out    clk        notch  first beat of a packet
-res_last        out    clk        notch  last beat of a packet
-res_valid       out    clk        notch  beat valid
-res_ready       in     clk        notch  beat taken when valid and ready
-reg_clk         in     -          south  register-port clock, 100 MHz
-reg_rst_n       in     async      south  register-port reset, active low
-reg_req         in     reg_clk    south  access request
-reg_we          in     reg_clk    south  1 for a write
-reg_addr[15:0]  in     reg_clk    south  byte address, multiple of 4
-reg_wdata[31:0] in     reg_clk    south  write data
-reg_ack         out    reg_clk    south  access complete, one cycle
-reg_rdata[31:0] out    reg_clk    south  read data, valid with reg_ack
-test_mode       in     static     south  scan test mode
-scan_en         in     clk        south  scan shift enable
-scan_in[7:0]    in     clk        south  scan chain inputs
-scan_out[7:0]   out    clk        south  scan chain outputs, low in func
-==============  =====  =========  =====  ====================================
+===============  =====  =========  =====  ====================================
+Port             Dir    Clock      Edge   Function
+===============  =====  =========  =====  ====================================
+clk              in     -          south  core clock, 850 MHz
+rst_n            in     async      south  core reset, active low
+trk_data[95:0]   in     clk        west   track beat
+trk_first        in     clk        west   first header beat of an event
+trk_valid        in     clk        west   beat valid
+trk_ready        out    clk        west   beat accepted when valid and ready
+res_data[63:0]   out    clk        notch  result beat
+res_first        out    clk        notch  first beat of a packet
+res_last         out    clk        notch  last beat of a packet
+res_valid        out    clk        notch  beat valid
+res_ready        in     clk        notch  beat taken when valid and ready
+reg_clk          in     -          south  register-port clock, 100 MHz
+reg_rst_n        in     async      south  register-port reset, active low
+reg_req          in     reg_clk    south  access request
+reg_we           in     reg_clk    south  1 for a write
+reg_addr[15:0]   in     reg_clk    south  byte address, multiple of 4
+reg_wdata[31:0]  in     reg_clk    south  write data
+reg_ack          out    reg_clk    south  access complete, one cycle
+reg_rdata[31:0]  out    reg_clk    south  read data, valid with reg_ack
+test_mode        in     static     south  scan test mode
+scan_en          in     clk        south  scan shift enable
+scan_in[7:0]     in     clk        south  scan chain inputs
+scan_out[7:0]    out    clk        south  scan chain outputs, low in func
+===============  =====  =========  =====  ====================================
 
 2. Track link
 =============
@@ -61,13 +61,13 @@ trk_first is high on the header beat and low on every other beat.
 
 The header beat holds:
 
-=========  ==========================================================
-Bits       Field
-=========  ==========================================================
-8:0        track count N, 0 to 256
-31:16      event number
-95:32, 15:9  ignored
-=========  ==========================================================
+============  ==========================================================
+Bits          Field
+============  ==========================================================
+8:0           track count N, 0 to 256
+31:16         event number
+95:32, 15:9   ignored
+============  ==========================================================
 
 Seed beat n (n = 0 to 3) holds seeds 2n and 2n + 1:
 
@@ -278,6 +278,16 @@ apply at the cycle of an event start             order free: the set is used by 
 settings write while an apply is pending         staged only; the pending set is unchanged
 CTRL enable cleared during a fit                 the running event completes; a loaded event
                                                  waits for the bit; trk_ready falls
+CTRL enable cleared while an event is partly     trk_ready is low from the second clk edge
+loaded                                           after the edge that clears the bit; the
+                                                 receiver keeps the beats taken and its place
+                                                 in the event, and loading continues when the
+                                                 bit is set again
+CTRL enable cleared at the cycle an event        order free: the start takes the bit as it was
+would start                                      before the edge that clears it; an event that
+                                                 starts at that edge runs to its end, otherwise
+                                                 it stays loaded (STATUS bit 2) until the bit
+                                                 is set again
 solver write and result read on vertex state     solver write first; the read waits
 solver write and window read on one row          order free: old or new row
 loading a bank and the fit                       never the same bank (specification, 6.1)
@@ -289,6 +299,14 @@ access in the first cycle after a core reset     waits until the core side is ou
 ends                                             then completes normally
 access in the first cycle after a register-      completes normally
 port reset ends
+reg_req held high through a register-port reset  nothing is taken while the port is in reset;
+                                                 one access starts at reg_clk edge 4 after
+                                                 reg_rst_n rises, with reg_we, reg_addr and
+                                                 reg_wdata as they are at that edge, and
+                                                 completes normally
+reg_addr with bits 1:0 not zero                  completes normally as an unlisted address: a
+                                                 read returns zero and a write changes nothing,
+                                                 in the vertex-state window too
 beat in the first cycle after a core reset ends  trk_ready is low; hunting starts once the
                                                  enable bit is set again
 ===============================================  =============================================
