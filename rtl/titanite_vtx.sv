@@ -44,6 +44,15 @@ module titanite_vtx
 );
 
   // --------------------------------------------------------------------------
+  // Lane count
+  // --------------------------------------------------------------------------
+  // The lanes, their clock gates and weight stores are written out below for
+  // exactly two lanes, so any other LANES is stopped here at elaboration.
+  if (LANES != 2) begin : g_lanes_check
+    $error("LANES is %0d; titanite_vtx is built for LANES = 2 only", LANES);
+  end
+
+  // --------------------------------------------------------------------------
   // Scan
   // --------------------------------------------------------------------------
   // The chains are stitched after placement, where scan_in is connected and
