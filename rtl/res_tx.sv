@@ -87,6 +87,7 @@ module res_tx
   logic [2:0]  write_pointer;
   logic [2:0]  read_pointer;
   logic        pop;
+  logic        beat_valid;
   logic [63:0] header_beat;
   logic [63:0] queue_data  [DEPTH];
   logic        queue_first [DEPTH];
@@ -247,7 +248,7 @@ module res_tx
     end
   end
 
-  assign pop = (queued != 4'd0) & (~res_valid | res_ready);
+  assign pop = (queued != 4'd0) & (~beat_valid | res_ready);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -272,13 +273,18 @@ module res_tx
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (rst) begin
-      res_valid <= 1'b0;
+      beat_valid <= 1'b0;
     end else if (pop) begin
-      res_valid <= 1'b1;
+      beat_valid <= 1'b1;
     end else if (res_ready) begin
-      res_valid <= 1'b0;
+      beat_valid <= 1'b0;
     end
   end
+
+  // beat_valid can still be high at the second edge of a reset, so the port
+  // is masked with the reset itself and no beat leaves while the
+  // transmitter is in reset.
+  assign res_valid = beat_valid & ~rst;
 
   // The flags are reset so that no control output is unknown after reset;
   // the data bits need no reset.
@@ -302,10 +308,10 @@ module res_tx
     if (rst) begin
       rd_done <= 1'b0;
     end else begin
-      rd_done <= res_valid & res_ready & res_last;
+      rd_done <= beat_valid & res_ready & res_last;
     end
   end
 
-  assign sending = pending | active | (reserved != 4'd0) | res_valid;
+  assign sending = pending | active | (reserved != 4'd0) | beat_valid;
 
 endmodule

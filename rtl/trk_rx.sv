@@ -63,6 +63,7 @@ module trk_rx
   logic          full_end;
   logic          empty_end;
   logic          ready_next;
+  logic          ready;
 
   logic [1:0]    seed_index;
   logic [8:0]    track_count;
@@ -82,7 +83,7 @@ module trk_rx
   // Discarded beats: every beat taken while hunting, a header with N above
   // 256, the header and seed beats of an event cut during its seeds, and
   // the first beat of an incomplete track of a short event.
-  assign accept     = trk_valid & trk_ready;
+  assign accept     = trk_valid & ready;
   assign header_ok  = ~(trk_data[8] & (|trk_data[7:0]));
   assign last_seed  = (seed_index == 2'd3);
   assign last_track = (track_count + 9'd1 == current_tracks);
@@ -142,13 +143,20 @@ module trk_rx
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state     <= HUNT;
-      trk_ready <= 1'b0;
+      state <= HUNT;
+      ready <= 1'b0;
     end else begin
-      state     <= state_next;
-      trk_ready <= ready_next;
+      state <= state_next;
+      ready <= ready_next;
     end
   end
+
+  // ready can still be high at the second edge of a reset, so the port is
+  // masked with the reset itself and takes no beat while the receiver is in
+  // reset. Inside, accept uses ready alone to keep the reset out of the
+  // beat paths; what it loads then is held only by registers without reset,
+  // which the next header reloads.
+  assign trk_ready = ready & ~rst;
 
   // --------------------------------------------------------------------------
   // Beat counters
