@@ -62,6 +62,7 @@ module regs
   // Register-port side
   // ==========================================================================
   logic        port_busy;
+  logic        port_start;
   logic        port_req;
   logic        port_we;
   logic [15:0] port_addr;
@@ -69,7 +70,9 @@ module regs
   logic        ack_synced;
   logic        port_done;
   logic        status_read;
+  logic        ack_pulse;
   logic        reset_sticky;
+  logic        core_reset_in_port_reset;
 
   logic        core_ack;
   logic [31:0] core_rdata;
@@ -84,43 +87,62 @@ module regs
   // The request rises only while the synchronized acknowledge is low, so
   // that a core still finishing an access dropped by a port reset is never
   // taken for the new one.
-  assign port_done   = port_req & ack_synced;
+  //
+  // While a core reset is seen the request is dropped and no acknowledge is
+  // taken, because the core may have lost the access or be about to reload
+  // its read data. The access is raised again once the reset has ended and
+  // the acknowledge is low, so it is done again from the start.
+  assign port_start  = ~reg_rst & ~port_busy & reg_req & ~ack_pulse;
+  assign port_done   = port_req & ack_synced & ~core_reset_seen;
   assign status_read = ~port_we & (port_addr == ADDR_STATUS);
 
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
       port_busy <= 1'b0;
       port_req  <= 1'b0;
-      reg_ack   <= 1'b0;
+      ack_pulse <= 1'b0;
       reg_rdata <= 32'd0;
     end else begin
-      if (~port_busy & reg_req & ~reg_ack) begin
+      if (port_start) begin
         port_busy <= 1'b1;
       end else if (port_done) begin
         port_busy <= 1'b0;
       end
-      port_req  <= port_busy & ~port_done & (port_req | ~ack_synced);
-      reg_ack   <= port_done;
+      port_req  <= port_busy & ~port_done & ~core_reset_seen & (port_req | ~ack_synced);
+      ack_pulse <= port_done;
       reg_rdata <= port_done ? {core_rdata[31] | (status_read & reset_sticky), core_rdata[30:0]} : 32'd0;
     end
   end
 
+  // An acknowledge registered at the edge that a reset reaches is not shown,
+  // so that no access completes at an edge where the port or the core is
+  // already in reset. A master still holding reg_req then has the access
+  // done again.
+  assign reg_ack = ack_pulse & ~reg_rst & ~core_reset_seen;
+
   always_ff @(posedge reg_clk) begin
-    if (~port_busy & reg_req & ~reg_ack) begin
+    if (port_start) begin
       port_we    <= reg_we;
       port_addr  <= reg_addr;
       port_wdata <= reg_wdata;
     end
   end
 
-  // Core reset seen, cleared by the STATUS read that returns it. A core
-  // reset takes precedence over a port reset, so that both together leave
-  // the bit set.
+  // Core reset seen, cleared by the STATUS read that returns it, and by a
+  // port reset only if no core reset is seen at any of its edges.
+  always_ff @(posedge reg_clk) begin
+    if (~reg_rst) begin
+      core_reset_in_port_reset <= 1'b0;
+    end else if (core_reset_seen) begin
+      core_reset_in_port_reset <= 1'b1;
+    end
+  end
+
   always_ff @(posedge reg_clk) begin
     if (core_reset_seen) begin
       reset_sticky <= 1'b1;
     end else if (reg_rst) begin
-      reset_sticky <= 1'b0;
+      reset_sticky <= reset_sticky & core_reset_in_port_reset;
     end else if (port_done & status_read) begin
       reset_sticky <= 1'b0;
     end
@@ -130,6 +152,7 @@ module regs
   // Core side
   // ==========================================================================
   typedef enum logic [2:0] {
+    WAIT_DROP,
     WAIT_REQ,
     DECODE,
     ACCESS,
@@ -139,6 +162,7 @@ module regs
 
   access_t     access;
   logic        req_synced;
+  logic        req_dropped;
   logic        access_we;
   logic [15:0] access_addr;
   logic [WSUM_W-1:0] access_wdata;
@@ -169,12 +193,22 @@ module regs
   // --------------------------------------------------------------------------
   // Access sequence
   // --------------------------------------------------------------------------
+  // After a reset the core waits for the request to be low before it takes
+  // one, because a request still high then was raised before the reset and
+  // the port will drop it. An access whose request falls before it is
+  // acknowledged was dropped by a reset of either side, and is ended
+  // without an acknowledge.
   always_ff @(posedge clk) begin
     if (rst) begin
-      access   <= WAIT_REQ;
+      access   <= WAIT_DROP;
       core_ack <= 1'b0;
     end else begin
       case (access)
+        WAIT_DROP: begin
+          if (~req_synced) begin
+            access <= WAIT_REQ;
+          end
+        end
         WAIT_REQ: begin
           if (req_synced) begin
             access <= DECODE;
@@ -192,10 +226,11 @@ module regs
           end
         end
         ACKNOWLEDGE: begin
-          core_ack <= 1'b1;
-          if (~req_synced & core_ack) begin
+          if (~req_synced | req_dropped) begin
             core_ack <= 1'b0;
             access   <= WAIT_REQ;
+          end else begin
+            core_ack <= 1'b1;
           end
         end
         default: begin
@@ -204,6 +239,20 @@ module regs
       endcase
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (rst | (access == WAIT_REQ)) begin
+      req_dropped <= 1'b0;
+    end else if (~req_synced & ~core_ack) begin
+      req_dropped <= 1'b1;
+    end
+  end
+
+  // Acknowledge rules
+  ack_on_request: assert property (@(posedge clk) disable iff (rst)
+    $rose(core_ack) |-> $past(req_synced));
+  ack_held: assert property (@(posedge clk) disable iff (rst)
+    core_ack & req_synced |=> core_ack);
 
   // The port holds its request fields until the acknowledge, so they are
   // stable whenever the synchronized request is high.
