@@ -12,7 +12,9 @@ Titanite-VTX design review
 The plan (the specification with its floorplan and clocking) was reviewed
 against the requirements before design work, in passes that each took one
 kind of fault: ordinary operation, limits and mode changes, and budgets. A
-second reading of the plan added cases S1 to S3. Each finding below gives
+second reading of the plan added cases S1 to S3. A reading of the RTL after
+its freeze at commit 32f3545 added R17 to R22, and each of them is the
+reason for an RTL change after the freeze. Each finding below gives
 the failing case, its severity, the fix taken into the specification, and
 the test or run that covers it. The bench runs are named by their plusargs.
 
@@ -106,9 +108,11 @@ The findings and their fixes are listed in the following table.
      - A core reset during a register read can clear the held read data
        while the register side captures it.
      - minor
-     - The read-data hold register has no reset; an access meeting a core
-       reset takes effect before or after it; a sticky status bit.
-     - bench run test=core_reset
+     - The read-data hold register has no reset and changes only for a
+       request raised after the core's reset; an access caught by a core
+       reset is repeated after it (R18); a sticky status bit.
+     - bench run test=read_reset, which sweeps the reset across one reg_clk
+       period around the acknowledge synchronizer
    * - R12
      - Leaving scan shift does not reset the logic, so res_valid may be
        high with shifted data.
@@ -131,8 +135,11 @@ The findings and their fixes are listed in the following table.
    * - R15
      - LANES = 3 does not divide the eight candidates.
      - minor
-     - LANES is 2 or 4, checked at elaboration.
-     - elaboration check in the package
+     - LANES = 2 is the only value. The top builds exactly two lanes, and an
+       elaboration check there rejects any other value, because LANES = 4
+       would elaborate with two of its lanes missing.
+     - elaboration check in the top, seen to stop synthesis and the
+       simulator at LANES = 3 and LANES = 4
    * - R16
      - The clock path from the pin to the far corner of the east arm is
        322 um.
@@ -162,3 +169,61 @@ The findings and their fixes are listed in the following table.
      - Each domain's logic reset comes from a register clocked after the
        synchronizer, so assertion is synchronous too.
      - bench run test=port_reset; structure of rst_sync
+   * - R17
+     - trk_ready, res_valid and reg_ack are registers reset one edge after
+       the rest of their domain, so each can be high at edge 2 after its
+       reset pin falls. A header offered then is taken by a receiver
+       already in reset and the event is lost.
+     - serious
+     - Each of the three outputs is masked by the synchronized reset of its
+       domain, and reg_ack also while a core reset is seen. No handshake
+       completes at an edge where the logic behind the port is in reset.
+     - bench runs test=core_reset and test=port_reset
+   * - R18
+     - The core reloads its read data when it restarts an access after its
+       reset, near the edge at which the port takes the data on an
+       acknowledge from before the reset, so a read can return a mix of old
+       and new bits.
+     - serious
+     - While a core reset is seen the port drops its request and takes no
+       acknowledge, and repeats the access after the reset. The core leaves
+       reset waiting for the request to be low, so its read data changes
+       only for a request raised after the reset.
+     - bench run test=read_reset
+   * - R19
+     - A master holding reg_req through a port reset reloads the access
+       fields at every reg_clk edge of the reset, which is safe only while
+       three clk periods are shorter than two reg_clk periods.
+     - minor
+     - The port takes nothing while in reset. A held request starts one
+       access at reg_clk edge 4 after reg_rst_n rises. The clock ratio that
+       remains, Tc < Tr, is derived in the specification's clocking
+       section.
+     - bench run test=port_reset
+   * - R20
+     - The core raises its acknowledge even when the synchronized request
+       is already low, so a pulse of one clk cycle enters the port's
+       synchronizer and can acknowledge a later request with old data.
+     - serious
+     - The acknowledge rises only while the synchronized request is high,
+       and an access whose request fell before it is ended without one.
+       Two assertions in the register port state both rules.
+     - assertions in every simulation; a scratch bench drops a window read
+       by a port reset, which fires the assertion on the frozen RTL and
+       passes on the fixed one
+   * - R21
+     - A port reset still held after a core reset's release clears STATUS
+       bit 31, so a power-up that releases reg_rst_n after rst_n reads 0.
+     - minor
+     - A port reset clears the bit only if a core reset is seen at none of
+       its edges. The rule for each order of the two resets is listed in
+       the interface description.
+     - bench runs test=core_reset and test=port_reset
+   * - R22
+     - The interface left open the outcome of clearing the enable bit while
+       an event loads or at an event start, of reg_req held through a port
+       reset, and of a reg_addr whose bits 1:0 are not zero.
+     - minor
+     - Rows for each case, as the RTL behaves. An unaligned address acts as
+       an unlisted one.
+     - bench runs test=enable_clear, test=port_reset and test=registers

@@ -174,12 +174,14 @@ in bits 15:0.
 ----------
 
 An access starts on a rising edge of reg_clk where reg_req is high and the
-port is idle. The port takes reg_we, reg_addr and reg_wdata at that edge;
+port is idle and out of reset. The port takes reg_we, reg_addr and reg_wdata
+at that edge;
 the master holds all four until it sees reg_ack. reg_ack is high for exactly
 one reg_clk cycle at the end of the access, with reg_rdata valid for a read
 (zero for a write). The port ignores reg_req in the cycle where reg_ack is
 high, and is idle again after it. An access takes at most 12 reg_clk cycles
-while the core runs; while the core is in reset it waits.
+while the core runs. An access that meets a core reset waits, and is done
+again from the start once the core is out of reset (section 5.2).
 
 The registers live in the core domain. The port passes each access to the
 core through a four-phase request and acknowledge, each synchronized with
@@ -189,8 +191,9 @@ two registers.
 ----------------
 
 Addresses are byte addresses. Unlisted addresses read as zero and ignore
-writes. Reset values apply after a core reset; a register-port reset alone
-changes no register except STATUS bit 31, which it clears.
+writes. Reset values apply after a core reset. A register-port reset changes
+no register except STATUS bit 31, which it clears only when no core reset
+is seen during it (section 5.3).
 
 ==========  ==============  ====  ===========  ===========================================
 Address     Name            Type  Reset        Function
@@ -251,7 +254,8 @@ Bits      Field
 15:8      settings generation of the shadow set
 31        core reset seen: set by every core reset, held in the register-
           port domain, cleared by a read of STATUS that returns it as 1
-          and by a register-port reset alone
+          and by a register-port reset during which no core reset is seen
+          (section 5.3)
 ========  ================================================================
 
 4.5 Vertex-state window
@@ -263,6 +267,9 @@ window is read-only.
 
 5. Requests that meet
 =====================
+
+5.1 Requests
+------------
 
 The outcome of each pair of requests that can meet on one register or
 resource is listed below.
@@ -291,8 +298,10 @@ would start                                      before the edge that clears it;
 solver write and result read on vertex state     solver write first; the read waits
 solver write and window read on one row          order free: old or new row
 loading a bank and the fit                       never the same bank (specification, 6.1)
-core reset during a register access              the access takes effect before or after the
-                                                 reset; STATUS bit 31 records the reset
+core reset during a register access              the access completes with the value from
+                                                 before the reset, or is repeated after it
+                                                 (section 5.2); STATUS bit 31 records the
+                                                 reset
 register-port reset during an access             the access is dropped or completes in the
                                                  core; no reg_ack is given for it
 access in the first cycle after a core reset     waits until the core side is out of reset,
@@ -310,3 +319,82 @@ reg_addr with bits 1:0 not zero                  completes normally as an unlist
 beat in the first cycle after a core reset ends  trk_ready is low; hunting starts once the
                                                  enable bit is set again
 ===============================================  =============================================
+
+5.2 Reset edges
+---------------
+
+Edge k after a pin falls or rises is the k-th rising edge of that domain's
+clock after the change: clk for rst_n, reg_clk for reg_rst_n. Both resets
+take effect inside the domain through a synchronizer and one more register,
+so the logic of a domain is in reset from edge 2 after its reset pin falls
+and out of reset from edge 4 after it rises. The register port sees a core
+reset through a synchronizer of its own on reg_clk, and counts it as seen
+at every reg_clk edge from edge 2 after rst_n falls to edge 3 after rst_n
+rises. A pin that changes within the setup time of the first synchronizer
+register can add one edge to a release.
+
+The handshake outputs are masked by the reset of their own domain, so that
+no transfer completes at an edge where the logic behind the port is in
+reset. A transfer at edge 1 after a reset pin falls is still allowed, and
+whatever it carried is then lost with the reset. The outputs behave as
+follows.
+
+==========  =========================================  ==========================================
+Output      Low at every edge                          Afterwards
+==========  =========================================  ==========================================
+trk_ready   clk edge 2 after rst_n falls to clk edge   low until the enable bit is set and a
+            4 after rst_n rises                        bank is free
+res_valid   clk edge 2 after rst_n falls to clk edge   low until a result beat is ready
+            4 after rst_n rises
+reg_ack     reg_clk edge 2 after reg_rst_n falls to    low until an access completes
+            reg_clk edge 4 after reg_rst_n rises
+reg_ack     reg_clk edge 2 after rst_n falls until     high for one cycle when the access is
+            the access caught by the reset completes   complete
+==========  =========================================  ==========================================
+
+A register access that meets a core reset is handled as follows.
+
+1. If reg_ack is high at reg_clk edge 1 after rst_n falls or earlier, the
+   access is complete. A read returns the value that the core read before
+   its reset.
+2. Otherwise the port gives no reg_ack from reg_clk edge 2 after rst_n
+   falls. reg_ack never rises for an access that needs the core while the
+   core is in reset.
+3. Once the core is out of reset and its acknowledge is low, the port
+   repeats the access from the start, and it completes normally. A read
+   returns the value after the reset, and a write takes effect after it.
+
+A read therefore returns exactly one register value, never a mix of two.
+The port takes nothing from reg_req, reg_we, reg_addr and reg_wdata while it
+is in reset. A reg_req held high through a port reset starts one new access
+at reg_clk edge 4 after reg_rst_n rises.
+
+5.3 STATUS bit 31 and the order of the resets
+---------------------------------------------
+
+The port is in reset at every reg_clk edge from edge 2 after reg_rst_n falls
+to edge 3 after reg_rst_n rises. A port reset clears STATUS bit 31 only if a
+core reset is seen (section 5.2) at none of these edges. A core reset sets
+the bit from reg_clk edge 2 after rst_n falls, whatever the port does. The
+value read after both resets is given below for each order.
+
+=================================================  ===============================
+Order of the resets                                STATUS bit 31 afterwards
+=================================================  ===============================
+core reset alone                                   1
+port reset alone, no core reset seen during it     0
+both asserted, rst_n released first                1
+both asserted, reg_rst_n released first            1
+both asserted, released together                   1
+port reset starting inside the core reset and      1
+ending after it
+core reset starting inside the port reset and      1
+ending after it
+core reset inside a port reset                     1
+port reset inside a core reset                     1
+port reset starting after a core reset is no       0, as for a port reset alone
+longer seen
+core reset starting after a port reset has ended   1
+=================================================  ===============================
+
+The bit then stays 1 until a STATUS read returns it.

@@ -15,7 +15,9 @@ through one more register. Lanes run on their gated clocks. Valid signals
 are one-cycle pulses unless stated otherwise. Widths follow the
 specification's number formats. The package ``titanite_pkg`` holds the
 shared sizes: ``LANES = 2``, ``CANDS = 8``, ``CPL = CANDS / LANES = 4``.
-An elaboration check rejects any LANES other than 2 or 4.
+The top builds exactly two lanes with their clock gates and weight stores,
+so LANES = 2 is the only value, and an elaboration check in the top
+(``g_lanes_check``) stops elaboration for any other.
 
 SRAM wrappers register every macro input (chip enable, write enable,
 address, write data) in a register beside the macro. A request presented
@@ -141,3 +143,22 @@ taken. A core reset ends the packet.
 regs holds the staged, pending and shadow settings and drives the shadow set
 to sched, norm and solver. sched pulses ``ev_start`` at each event start,
 which loads a pending set. sched provides the counters and status bits.
+
+2.9 Register-port crossing
+--------------------------
+
+The port registers an access (``port_we``, ``port_addr``, ``port_wdata``)
+when it starts, and raises ``port_req`` once the synchronized acknowledge is
+low. The core loads the fields in ``WAIT_REQ`` when it sees the synchronized
+request, then passes ``DECODE``, ``ACCESS``, ``WINDOW`` for a vertex-state
+read, and ``ACKNOWLEDGE``. In ``ACKNOWLEDGE`` it raises ``core_ack`` only
+while the synchronized request is high, and holds it until the request is
+low. An access whose request fell on the way is ended without an
+acknowledge (``req_dropped``).
+
+A core reset puts the core in ``WAIT_DROP``, where it waits for the
+synchronized request to be low before it goes to ``WAIT_REQ``. On the port
+side ``core_reset_seen`` drops ``port_req`` and blocks ``port_done``; the
+request rises again after the reset once the acknowledge is low. The
+outputs ``trk_ready``, ``res_valid`` and ``reg_ack`` are the registers
+masked by ``rst``, ``rst`` and ``reg_rst`` (with ``core_reset_seen``).

@@ -456,9 +456,9 @@ write goes first, then a result-transmitter read, then a register-port read.
 8. Interfaces
 =============
 
-The ports, beat formats and registers are given in the interface
-description (doc/interface.rst). Section headings there are referred to by
-title.
+The ports, beat formats and registers are given in the Titanite-VTX
+interface description. Section headings there are referred to by title,
+and the exact reset edges of every handshake are given in its section 5.
 
 9. Resets and modes
 ===================
@@ -467,20 +467,43 @@ Both resets are active low and asserted asynchronously. Each clock runs at
 least three cycles while its reset is asserted. Inside each domain, the
 reset is taken through a synchronizer and one more register, so that the
 logic of the domain sees assertion and release on its own clock edge. All
-logic uses synchronous reset.
+logic uses synchronous reset. The logic is in reset from the second clock
+edge after its pin falls and out of reset from the fourth edge after the
+pin rises.
 
-A core reset alone clears the fit, both banks, the shadow, pending and
-staged settings (to their reset values), the counters and the result
-transmitter. A packet in flight on the result link is truncated: res_valid
-falls and the next packet starts with res_first. The track receiver drops
-beats until the next trk_first. While the core is in reset, trk_ready and
-res_valid are low, and a register access waits. The register-port side
-records the reset in its sticky status bit.
+The handshake outputs trk_ready, res_valid and reg_ack are registers masked
+by the synchronized reset of their domain, so that no transfer completes at
+an edge where the logic behind the port is in reset. The masking is a gate
+after the registers, and no path leads from a reset pin to an output
+without a register.
 
-A reset of the register port alone returns reg_ack and reg_rdata to zero
-and drops the access in progress. The core side completes the access that it
-has already started, if any, and returns its acknowledge to low before the
-register port issues a new access. The core's registers keep their values.
+A core reset clears the fit, both banks, the shadow, pending and staged
+settings (to their reset values), the counters and the result transmitter.
+A packet in flight on the result link is truncated: res_valid falls and the
+next packet starts with res_first. The track receiver drops beats until the
+next trk_first. While the core is in reset, trk_ready and res_valid are low.
+
+The register port sees a core reset through its own synchronizer on
+reg_clk, which is asserted asynchronously and so catches a reset of any
+length. While it sees the reset, the port drops its request to the core and
+takes no acknowledge. After the reset it raises the request again once the
+core's acknowledge is low, so the access caught by the reset is done again
+from the start. Leaving reset, the core waits for the synchronized request
+to be low before it takes one, so it never serves a request raised before
+its reset, and its read data changes only for a request raised after it. A
+read therefore returns one register value, either that of an access that
+the core completed before its reset or that after the reset. The port
+records the reset in STATUS bit 31.
+
+A reset of the register port returns reg_ack and reg_rdata to zero and
+drops the access in progress. While in reset the port takes nothing from
+reg_req, reg_we, reg_addr and reg_wdata. The core side ends the access that
+it has already started, if any, without an acknowledge, because its
+request falls first. The port raises the next request only once the core's
+acknowledge is low. The core's registers keep their values. A port reset
+clears STATUS bit 31 only when no core reset is seen during it, so the bit
+is 1 after any core reset whatever the order and overlap of the two
+resets.
 
 test_mode holds both reset synchronizers released and forces scan_out low
 when it is clear. Leaving test mode requires a reset of both domains.
@@ -598,6 +621,29 @@ reg_clk clocks only the register port's side of the crossing, the reset
 synchronizer of that domain and the synchronizer of the core reset's sticky
 bit. Every path between the two clocks is a qualified crossing or a
 two-register synchronizer, and is bounded by a maximum delay of one core
-period with no hold check. In shift mode both clocks run at 100 MHz in
-phase, and a chain that passes from reg_clk flops to clk flops does so
-through a lockup latch.
+period with no hold check. In shift mode both clocks must come from one
+source and run at 100 MHz in phase, and a chain that passes from reg_clk
+flops to clk flops does so through a lockup latch.
+
+In mission mode the two clocks are asynchronous, but the crossing needs the
+clk period Tc to be shorter than the reg_clk period Tr. The derivation takes
+the reset edges of section 9 and allows one extra edge in each two-register
+synchronizer.
+
+=============================================  ===========================================
+Event                                          Bound
+=============================================  ===========================================
+core leaves reset                              clk edge 4 after rst_n rises, by 4 Tc
+port raises the caught access again            after reg_clk edge 4 after rst_n rises,
+                                               3 Tr or more after the rise
+core sees the request low again                needs a clk edge with the request low
+                                               between those two, 3 Tc < 3 Tr
+request low during a port reset                reg_clk edge 2 after reg_rst_n falls to
+                                               edge 5 after it rises, 5 Tr or more
+last edge at which the core can take the       3 Tc after the request falls, before the
+dropped request and its fields                 fields can change: 3 Tc < 5 Tr
+=============================================  ===========================================
+
+The first bound is the tighter one, so Tc < Tr covers both. At 1.176 ns
+against 10 ns the margin is a factor of 8.5. The minimum reset lengths are
+those of section 9. A core reset of any length is seen by the port.
