@@ -56,13 +56,13 @@ reason = "four-phase request and acknowledge of the register port, each taken th
 scheme = "qualified"
 from   = ["u_regs.port_we", "u_regs.port_addr", "u_regs.port_wdata"]
 to     = ["u_regs.access_we", "u_regs.access_addr", "u_regs.access_wdata"]
-reason = "access fields held from before the request rises until the acknowledge; the core loads them only when the synchronized request is seen (specification, section 11)"
+reason = "access fields loaded only when the port starts an access, never during a port reset, and held until the acknowledge; the core loads them only when the synchronized request is seen, at most three clk cycles after the request falls, while the fields change at least five reg_clk cycles after it (specification, sections 9 and 11)"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.core_rdata"]
 to     = ["u_regs.reg_rdata"]
-reason = "read data held from before the acknowledge rises until the request falls; the port loads it only when the synchronized acknowledge is seen (specification, section 11)"
+reason = "read data changes only for a request raised after the core's last reset, and is held from before the acknowledge rises until the request falls; the port loads it only when the synchronized acknowledge is seen and no core reset is seen (specification, sections 9 and 11)"
 
 # Power
 
