@@ -208,9 +208,9 @@ The findings and their fixes are listed in the following table.
      - The acknowledge rises only while the synchronized request is high,
        and an access whose request fell before it is ended without one.
        Two assertions in the register port state both rules.
-     - assertions in every simulation; a scratch bench drops a window read
-       by a port reset, which fires the assertion on the frozen RTL and
-       passes on the fixed one
+     - the assertions, checked in every RTL simulation of the bench; a
+       short bench that drops a window read by a port reset fires the first
+       assertion on the frozen RTL and passes on the fixed one
    * - R21
      - A port reset still held after a core reset's release clears STATUS
        bit 31, so a power-up that releases reg_rst_n after rst_n reads 0.

@@ -644,6 +644,6 @@ last edge at which the core can take the       3 Tc after the request falls, bef
 dropped request and its fields                 fields can change: 3 Tc < 5 Tr
 =============================================  ===========================================
 
-The first bound is the tighter one, so Tc < Tr covers both. At 1.176 ns
-against 10 ns the margin is a factor of 8.5. The minimum reset lengths are
+The condition 3 Tc < 3 Tr is the tighter of the two, so Tc < Tr covers
+both. At 1.176 ns against 10 ns the margin is a factor of 8.5. The minimum reset lengths are
 those of section 9. A core reset of any length is seen by the port.
