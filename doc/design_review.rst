@@ -178,7 +178,8 @@ The findings and their fixes are listed in the following table.
      - Each of the three outputs is masked by the synchronized reset of its
        domain, and reg_ack also while a core reset is seen. No handshake
        completes at an edge where the logic behind the port is in reset.
-     - bench runs test=core_reset and test=port_reset
+     - bench run test=reset_edges, with every reset of the bench judged
+       from its first edge (test=core_reset, test=port_reset)
    * - R18
      - The core reloads its read data when it restarts an access after its
        reset, near the edge at which the port takes the data on an
@@ -218,7 +219,7 @@ The findings and their fixes are listed in the following table.
      - A port reset clears the bit only if a core reset is seen at none of
        its edges. The rule for each order of the two resets is listed in
        the interface description.
-     - bench runs test=core_reset and test=port_reset
+     - bench run test=reset_order
    * - R22
      - The interface left open the outcome of clearing the enable bit while
        an event loads or at an event start, of reg_req held through a port
