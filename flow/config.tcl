@@ -31,11 +31,17 @@ set dont_use          {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
-# The outline is a 4:3 rectangle less its north-east corner, a third of the
-# width by half the height. Its size gives the starting utilization over the
-# L. All region edges below are those of the plan's 252 um wide outline and
-# are scaled to the real width.
+# The outline is frozen: a 4:3 rectangle less its north-east corner, a third
+# of the width by half the height. The floorplan stops when the synthesized
+# netlist no longer fills the L to within a point of the starting
+# utilization. All region edges below are those of the plan's 252 um wide
+# outline and are scaled to the real width.
+set die_width         300.024
+set die_height        225.180
+set notch_width       100.008
+set notch_height      112.590
 set start_utilization 0.53
+set utilization_band  0.01
 set aspect            0.75
 set plan_width        252.0
 set core_margin       1.08

@@ -22,8 +22,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
-# The die follows from the starting utilization: the L holds 5/8 of W^2. W is
-# rounded so that the notch corner lies on the site and row grid.
+# Starting utilization: the synthesized standard cells and the macros, by
+# their LEF sizes, over the L as drawn. The scan flops come later and are
+# not counted, because the outline was sized without them.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -32,13 +33,23 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } \
   else                   { set cell_area  [expr {$cell_area + $area}] }
 }
-set l_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set width  [expr {sqrt($l_area * 8.0 / 5.0)}]
-set width  [expr {round($width / 0.648) * 0.648}]
-set height [expr {round($width * $aspect / 0.54) * 0.54}]
-set notch_x [expr {$width * 2.0 / 3.0}]
-set notch_y [expr {$height / 2.0}]
+
+set width   $die_width
+set height  $die_height
+set notch_x [expr {$width - $notch_width}]
+set notch_y [expr {$height - $notch_height}]
 set scale   [expr {$width / $plan_width}]
+
+set l_die       [expr {$width * $height - $notch_width * $notch_height}]
+set used        [expr {$cell_area + $macro_area}]
+set utilization [expr {$used / $l_die}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, utilization %.2f %% over the L of %.1f um2" \
+        $cell_area $macro_area [expr {100 * $utilization}] $l_die]
+if {abs($utilization - $start_utilization) > $utilization_band} {
+  error [format "floorplan: the netlist fills %.2f %% of the frozen L, more than %.0f point from %.0f %%;\
+ the outline stays, so the netlist or the plan must change" \
+           [expr {100 * $utilization}] [expr {100 * $utilization_band}] [expr {100 * $start_utilization}]]
+}
 
 set m $core_margin
 initialize_floorplan -site $site \
@@ -49,13 +60,9 @@ initialize_floorplan -site $site \
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers
 
-set l_die  [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
 set l_core [expr {$l_die - 2 * $m * ($width + $height) + 4 * $m * $m}]
-set used   [expr {$cell_area + $macro_area}]
-puts [format "floorplan: die %.3f x %.3f um, notch %.3f x %.3f um, L %.1f um2, core L %.1f um2" \
-        $width $height [expr {$width - $notch_x}] [expr {$height - $notch_y}] $l_die $l_core]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, utilization %.1f %% over the L, %.1f %% over its core" \
-        $cell_area $macro_area [expr {100 * $used / $l_die}] [expr {100 * $used / $l_core}]]
+puts [format "floorplan: die %.3f x %.3f um, notch %.3f x %.3f um, core L %.1f um2, %.1f %% of it used" \
+        $width $height $notch_width $notch_height $l_core [expr {100 * $used / $l_core}]]
 
 # ---------------------------------------------------------------------------
 # Macros, notch and taps
@@ -87,6 +94,15 @@ source flow/pins.tcl
 # Scan flops
 # ---------------------------------------------------------------------------
 source flow/scan_swap.tcl
+
+set swapped_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  set swapped_area [expr {$swapped_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+puts [format "floorplan: cells %.1f um2 with scan flops, %.2f %% of the L with the macros" \
+        $swapped_area [expr {100 * ($swapped_area + $macro_area) / $l_die}]]
 
 report_design_area
 write_db  $results/2_floorplan.odb
