@@ -62,6 +62,7 @@ set vstate_query      {fakeram7_64x256 {vstate}}
 set pin_channel       8.0
 set macro_halo        1.0
 set stack_gap         2.0
+set pair_gap          2.0
 set sliver_height     14.0
 set tstore_west       40.0
 set north_arm_x       40.0
@@ -74,6 +75,7 @@ set vstate_lift       5.0
 set pin_pitch         0.384
 set clock_pin_x       110.0
 set result_pin_start  2.0
+set notch_pin_inset   0.048
 
 # ---------------------------------------------------------------------------
 # Power grid

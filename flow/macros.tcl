@@ -62,7 +62,8 @@ set low_y  [on_grid $core_margin 0.048 ceil]
 # Track store: A0 B0, A1 B1, A2 B2 against the south edge
 # ---------------------------------------------------------------------------
 # Each bank is one column of a pair, bank 0 turned east and bank 1 west across
-# an 8 um pin channel. The pairs abut back to back.
+# an 8 um pin channel. Back to back, the pairs stand a gap apart, because
+# abutted macros' M4 blockages break the spacing rule.
 set tstore [find_macros $tstore_query 6]
 lassign [macro_size [lindex $tstore 0 end]] tstore_w tstore_h
 set x [expr {$tstore_west * $scale}]
@@ -73,7 +74,7 @@ foreach index {0 1 2} {
     if {$bank == 0} {
       set x [expr {[put_macro $inst $x $low_y MY] + $pin_channel}]
     } else {
-      set x [put_macro $inst $x $low_y R0]
+      set x [expr {[put_macro $inst $x $low_y R0] + $pair_gap}]
     }
   }
 }

@@ -58,11 +58,15 @@ pins_up $track_link 0 [expr {$height / 2 - $span / 2}] -1
 # ---------------------------------------------------------------------------
 # Notch: result link, on both inner edges from the inner corner
 # ---------------------------------------------------------------------------
+# The router counts the notch as an obstruction, and a pin that touches it
+# breaks the end-of-line spacing. These pins therefore end one track short
+# of the edge.
 set result_link [port_names {res_valid res_ready res_first res_last res_data*}]
 set half [expr {[llength $result_link] / 2}]
 set start [expr {$result_pin_start * $scale}]
-pins_up    [lrange $result_link 0 [expr {$half - 1}]] $notch_x [expr {$notch_y + $start}] 1
-pins_east  [lrange $result_link $half end] [expr {$notch_x + $start}] $notch_y 1
+pins_up    [lrange $result_link 0 [expr {$half - 1}]] [expr {$notch_x - $notch_pin_inset}] \
+  [expr {$notch_y + $start}] 1
+pins_east  [lrange $result_link $half end] [expr {$notch_x + $start}] [expr {$notch_y - $notch_pin_inset}] 1
 
 # ---------------------------------------------------------------------------
 # South: register port and resets in the west, clock below the L's centroid,
