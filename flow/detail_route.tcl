@@ -21,9 +21,26 @@ source flow/clock_report.tcl
 # ---------------------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------------------
+set drc_report $results/reports/route_drc.rpt
+file delete -force $drc_report
 detailed_route -bottom_routing_layer $route_bottom -top_routing_layer $route_top \
-  -output_drc $results/reports/route_drc.rpt -verbose 1
+  -output_drc $drc_report -verbose 1
 check_antennas -report_file $results/reports/antenna_route.txt
+
+# Router markers, counted in the router's own report. A layout with markers
+# is kept under another name for a look, and the stage fails.
+if {![file readable $drc_report]} {
+  write_db $results/5_2_route_failed.odb
+  error "route: the router's report $drc_report was not written"
+}
+set channel [open $drc_report]
+set markers [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+puts "route: $markers router markers in $drc_report"
+if {$markers > 0} {
+  write_db $results/5_2_route_failed.odb
+  error "route: $markers router markers remain, see $drc_report"
+}
 
 # The router's patches are lost to extraction, so the results are written
 # first.
