@@ -63,11 +63,13 @@ set pin_channel       8.0
 set macro_halo        1.0
 set stack_gap         2.0
 set pair_gap          2.0
+set channel_density   30
+set channel_mouth     6.0
 set sliver_height     14.0
 set tstore_west       40.0
 set north_arm_x       40.0
 set hub_width         28.0
-set vstate_lift       5.0
+set vstate_lift       20.0
 
 # ---------------------------------------------------------------------------
 # Pins
@@ -92,7 +94,21 @@ set m9_resistance     0.0089
 # ---------------------------------------------------------------------------
 # Signals route on M2 to M7, since M1 holds the cells' pins and rails.
 set signal_layers     M2-M7
+set route_reserve     0.25
 set place_density     0.62
+
+# Unit fences (um on the frozen die), for global placement only. A fence
+# holds the whole of its units, registers and logic, or only their named
+# cells. The unnamed cells within three levels of the vertex state's read
+# data count as u_vstate and are held east of the macro, on the side that
+# its pins face, because their wires otherwise cross the macro on M6 and
+# overflow at its pin edges. Fences that held the lanes, the hub and the west column in
+# their regions overflowed global routing (run record r09).
+set vstate_reader_depth 3
+set unit_fences {
+  vstate_readers named {u_vstate}
+                 {166.6  112.6  199.0  184.0}
+}
 
 # ---------------------------------------------------------------------------
 # Scan

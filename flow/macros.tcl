@@ -67,12 +67,15 @@ set low_y  [on_grid $core_margin 0.048 ceil]
 set tstore [find_macros $tstore_query 6]
 lassign [macro_size [lindex $tstore 0 end]] tstore_w tstore_h
 set x [expr {$tstore_west * $scale}]
+set channels {}
 foreach index {0 1 2} {
   foreach entry $tstore {
     lassign $entry name bank macro inst
     if {$macro != $index} continue
     if {$bank == 0} {
-      set x [expr {[put_macro $inst $x $low_y MY] + $pin_channel}]
+      set x [put_macro $inst $x $low_y MY]
+      lappend channels [list $x $low_y [expr {$x + $pin_channel}] [expr {$low_y + $tstore_h + $channel_mouth}]]
+      set x [expr {$x + $pin_channel}]
     } else {
       set x [expr {[put_macro $inst $x $low_y R0] + $pair_gap}]
     }
@@ -107,6 +110,23 @@ foreach entry $wstore {
   } else {
     put_macro $inst [expr {[on_grid $sx 0.054 ceil] + $wstore_w + $pin_channel}] $y R0
   }
+}
+foreach lane {0 1} {
+  lassign $stack_origin($lane) sx sy
+  set cx [expr {[on_grid $sx 0.054 ceil] + $wstore_w}]
+  if {$lane == 0} {
+    lappend channels [list $cx [expr {$sy - $channel_mouth}] [expr {$cx + $pin_channel}] [expr {$sy + $stack_h}]]
+  } else {
+    lappend channels [list $cx $sy [expr {$cx + $pin_channel}] [expr {$sy + $stack_h + $channel_mouth}]]
+  }
+}
+
+# Pin channels: the placer packed them with logic, and global routing then
+# overflowed at their mouths. A partial blockage keeps their density low in
+# global placement, out to a few microns past the macros' ends.
+foreach channel $channels {
+  create_blockage -region $channel -max_density $channel_density
+  puts [format "macros: pin channel %.3f %.3f %.3f %.3f at %d %% density" {*}$channel $channel_density]
 }
 
 # The east stack leaves a strip under the notch too low for tapped rows.
