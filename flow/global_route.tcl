@@ -21,11 +21,29 @@ source flow/clock_report.tcl
 # ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
+# Overflow: the router writes its congestion report only where gcell edges
+# overflow. Any entry left after the repair fails the stage, and so does a
+# route that left no routes behind.
+proc count_overflow {report stage} {
+  if {![grt::have_routes]} { error "global route: no routes after $stage" }
+  set edges 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    set edges [regexp -all -line {^violation type:.*congestion} [read $channel]]
+    close $channel
+  }
+  puts "global route: $edges gcell edges over the adjusted capacity after $stage"
+  return $edges
+}
+
 # M8 and M9 carry the supply mesh alone. A quarter of each layer's tracks
 # is kept back for the detailed router.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $route_bottom-$route_top 0.25
-global_route -congestion_report_file $results/reports/congestion.rpt -verbose
+set_global_routing_layer_adjustment $route_bottom-$route_top $route_reserve
+set report $results/reports/congestion.rpt
+file delete -force $report
+global_route -congestion_report_file $report -verbose
+count_overflow $report "the first route"
 
 estimate_parasitics -global_routing
 report_stage "global route"
@@ -39,7 +57,14 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
 detailed_placement
 check_placement
-global_route -end_incremental -congestion_report_file $results/reports/congestion_repaired.rpt
+set report $results/reports/congestion_repaired.rpt
+file delete -force $report
+global_route -end_incremental -congestion_report_file $report
+set overflow [count_overflow $report "repair"]
+if {$overflow > 0} {
+  write_db $results/5_1_grt_failed.odb
+  error "global route: $overflow gcell edges overflow after repair, see $report"
+}
 
 # ---------------------------------------------------------------------------
 # Antennas
