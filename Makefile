@@ -22,7 +22,7 @@ FLOW     := flow/config.tcl flow/libraries.tcl flow/report.tcl
 CLOSURE  := flow/config.tcl flow/closure.tcl flow/corners.tcl flow/report.tcl flow/clock_report.tcl
 
 .PHONY: all synth floorplan place cts grt route eco final gds views signoff bumps pictures early-def ci-flow \
-  check-floorplan check-floorplan-bad clean FORCE
+  check-floorplan check-floorplan-bad check-outline-bad clean FORCE
 all: gds
 
 # ---------------------------------------------------------------------------
@@ -204,7 +204,28 @@ check-floorplan-bad: $(BUILD)/3_2_place_dp.odb
 	  cat $(BUILD)/logs/bad_pin.log; echo "check-floorplan-bad: the moved pin was not found"; exit 1; fi
 	@grep "FAIL pins: trk_valid" $(BUILD)/logs/bad_pin.log
 	@tail -1 $(BUILD)/logs/bad_pin.log
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  text = re.sub(r"(- u_lane1\.\S+ \S+ \+ PLACED \( )-?\d+ -?\d+", r"\g<1>60000 180000", text); \
+	  open(sys.argv[2], "w").write(text)' $(BUILD)/3_2_place_dp.def $(BUILD)/bad_unit.def
+	@if $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/bad_unit.def --config flow/config.tcl \
+	  --chains $(BUILD)/scan_chains.txt --platform $(PLATFORM_DIR) > $(BUILD)/logs/bad_unit.log; then \
+	  cat $(BUILD)/logs/bad_unit.log; echo "check-floorplan-bad: lane 1 in the north arm was not found"; exit 1; fi
+	@grep "FAIL units: lane1" $(BUILD)/logs/bad_unit.log
+	@tail -1 $(BUILD)/logs/bad_unit.log
 	@echo "check-floorplan-bad: the check failed, as it must"
+
+# The floorplan stage must stop on a netlist that leaves the frozen outline's
+# utilization: here every plain flop of the synthesized netlist is taken as
+# its larger scan twin.
+OUTLINE_BAD := $(BUILD)/outline_bad
+check-outline-bad: $(BUILD)/1_synth.v
+	@mkdir -p $(OUTLINE_BAD)
+	sed 's/DFFHQNx1_ASAP7_75t_/SDFHx1_ASAP7_75t_/' $(BUILD)/1_synth.v > $(OUTLINE_BAD)/1_synth.v
+	@if $(MAKE) --no-print-directory BUILD=$(OUTLINE_BAD) -o $(OUTLINE_BAD)/1_synth.v floorplan \
+	  > $(OUTLINE_BAD)/make.log 2>&1; then \
+	  echo "check-outline-bad: the floorplan took the larger netlist"; exit 1; fi
+	@grep "floorplan: cells\|floorplan: the netlist fills" $(OUTLINE_BAD)/logs/2_floorplan.log
+	@echo "check-outline-bad: the floorplan stopped, as it must"
 
 ci-flow: $(BUILD)/3_1_place_gp.odb
 	$(PNR) flow/checks.tcl > $(BUILD)/logs/checks.log 2>&1 || { tail -30 $(BUILD)/logs/checks.log; exit 1; }

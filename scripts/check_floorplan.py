@@ -17,6 +17,31 @@ from pathlib import Path
 TOLERANCE = 0.002          # um, for positions on the manufacturing grid
 FLUSH = 0.1                # um, largest gap that still counts as flush
 
+# ---------------------------------------------------------------------------
+# Unit regions of the specification, section 10.2 (um on the frozen die)
+# ---------------------------------------------------------------------------
+WEST_COLUMN = (0.0, 0.0, 47.6, 225.18)
+SOUTH_WEST = (0.0, 0.0, 47.6, 56.3)
+NORTH_ARM = (47.6, 112.59, 200.016, 225.18)
+EAST_ARM = (200.016, 0.0, 300.024, 112.59)
+HUB = (140.0, 52.6, 260.0, 172.6)
+
+UNITS = [
+    ("trk_rx", ("u_trk_rx",), "west column", WEST_COLUMN),
+    ("lin", ("u_lin",), "west column", WEST_COLUMN),
+    ("regs", ("u_regs", "u_reg_rst_sync", "u_core_rst_sync", "u_core_rst_seen_sync"), "south-west corner",
+     SOUTH_WEST),
+    ("lane0", ("u_lane0",), "north arm", NORTH_ARM),
+    ("lane1", ("u_lane1",), "east arm", EAST_ARM),
+    ("norm", ("u_norm",), "hub", HUB),
+    ("solver", ("u_solver",), "hub", HUB),
+    ("sched", ("u_sched",), "hub", HUB),
+    ("res_tx", ("u_res_tx",), "hub", HUB),
+]
+CENTROID_MARGIN = 10.0     # um that a unit's centroid may lie outside its region
+SPREAD_MARGIN = 20.0       # um around the region that holds most of its cells
+SPREAD_SHARE = 0.8         # share of the unit's cells that must lie there
+
 
 # ---------------------------------------------------------------------------
 # Readers
@@ -207,6 +232,11 @@ class Checker:
             self.fail(f"outline: the cut corner is not the north-east one: {die}")
         if abs(self.notch_x - 2 * width / 3) > 0.06 or abs(self.notch_y - height / 2) > 0.06:
             self.fail(f"outline: notch at {self.notch_x:.3f} {self.notch_y:.3f}, not a third of the width by half the height")
+        frozen = (self.setting("die_width"), self.setting("die_height"),
+                  self.setting("notch_width"), self.setting("notch_height"))
+        drawn = (width, height, width - self.notch_x, height - self.notch_y)
+        if any(abs(a - b) > TOLERANCE for a, b in zip(frozen, drawn)):
+            self.fail(f"outline: die and notch {drawn} differ from the frozen outline {frozen}")
         if abs(height / width - self.setting("aspect")) > 0.01:
             self.fail(f"outline: aspect {height / width:.4f}, not {self.setting('aspect')}")
         self.notch = (self.notch_x, self.notch_y, width, height)
@@ -302,8 +332,11 @@ class Checker:
                 self.fail(f"pins: {name} on {pin['layer']}, above {self.limits['routing']['top_layer']}")
             west = abs(x1) < TOLERANCE
             south = abs(y1) < TOLERANCE
-            notch = ((abs(x2 - self.notch_x) < TOLERANCE and self.notch_y <= cy <= self.notch_y + near * self.height)
-                     or (abs(y2 - self.notch_y) < TOLERANCE and self.notch_x <= cx <= self.notch_x + near * self.width))
+            inset = self.setting("notch_pin_inset")
+            notch = ((abs(self.notch_x - inset - x2) < TOLERANCE
+                      and self.notch_y <= cy <= self.notch_y + near * self.height)
+                     or (abs(self.notch_y - inset - y2) < TOLERANCE
+                         and self.notch_x <= cx <= self.notch_x + near * self.width))
             if name.startswith("trk_"):
                 if not west or abs(cy - self.height / 2) > 0.15 * self.height:
                     self.fail(f"pins: {name} at {cx:.3f} {cy:.3f} is not on the west edge at mid-height")
@@ -364,6 +397,12 @@ class Checker:
                 x1, y1, x2, y2 = box[name]
                 if y1 - margin > FLUSH or y2 > self.notch_y or x1 < 30 * self.scale or x2 > 172 * self.scale:
                     self.fail(f"macros: {name} is outside the track store region")
+        pair_gap = self.setting("pair_gap")
+        for index in range(2):
+            west, east = tstore.get((1, index)), tstore.get((0, index + 1))
+            if west and east and box[east][0] - box[west][2] < pair_gap - 0.06:
+                self.fail(f"macros: track store pairs {index} and {index + 1} stand "
+                          f"{box[east][0] - box[west][2]:.3f} um apart, under {pair_gap} um")
         order = [tstore.get(key) for key in ((0, 0), (1, 0), (0, 1), (1, 1), (0, 2), (1, 2))]
         if None not in order and [box[n][0] for n in order] != sorted(box[n][0] for n in order):
             self.fail("macros: track store banks are not interleaved A0 B0 A1 B1 A2 B2")
@@ -476,6 +515,42 @@ class Checker:
         if f"M{supply_top}" not in used:
             self.fail(f"layers: the grid has no M{supply_top} mesh")
 
+    # ---- unit regions -----------------------------------------------------
+    # Synthesis names only the registers, clock gates and macro wrappers by
+    # their unit, so a unit is measured by those cells.
+    def unit_cells(self, prefixes):
+        cells = []
+        for name, component in self.layout.components.items():
+            if component["at"] is None or name in self.macro_names:
+                continue
+            if any(name.startswith(prefix + ".") for prefix in prefixes):
+                x1, y1, x2, y2 = self.footprint(component)
+                cells.append(((x1 + x2) / 2, (y1 + y2) / 2))
+        return cells
+
+    def units(self):
+        self.macro_names = set(self.macros())
+        for unit, prefixes, region_name, region in UNITS:
+            cells = self.unit_cells(prefixes)
+            if not cells:
+                self.fail(f"units: no placed cell of {unit} ({', '.join(prefixes)})")
+                continue
+            xs = sorted(x for x, _ in cells)
+            ys = sorted(y for _, y in cells)
+            cx, cy = sum(xs) / len(xs), sum(ys) / len(ys)
+            grown = (region[0] - SPREAD_MARGIN, region[1] - SPREAD_MARGIN,
+                     region[2] + SPREAD_MARGIN, region[3] + SPREAD_MARGIN)
+            share = sum(1 for x, y in cells if grown[0] <= x <= grown[2] and grown[1] <= y <= grown[3]) / len(cells)
+            self.note(f"unit {unit:7s} {len(cells):5d} cells, box {xs[0]:6.1f} {ys[0]:6.1f} {xs[-1]:6.1f} {ys[-1]:6.1f}, "
+                      f"centroid {cx:6.1f} {cy:6.1f}, {100 * share:5.1f} % near the {region_name}")
+            inside = (region[0] - CENTROID_MARGIN <= cx <= region[2] + CENTROID_MARGIN
+                      and region[1] - CENTROID_MARGIN <= cy <= region[3] + CENTROID_MARGIN)
+            if not inside:
+                self.fail(f"units: {unit} centroid {cx:.1f} {cy:.1f} lies outside the {region_name} {region}")
+            if share < SPREAD_SHARE:
+                self.fail(f"units: {unit} has {100 * share:.1f} % of its cells within {SPREAD_MARGIN:.0f} um of the "
+                          f"{region_name}, under {100 * SPREAD_SHARE:.0f} %")
+
     def placed(self):
         unplaced = [n for n, c in self.layout.components.items() if c["status"] == "UNPLACED"]
         if unplaced:
@@ -488,6 +563,7 @@ class Checker:
             self.keepouts()
             self.pin_sides()
             self.macro_plan()
+            self.units()
         self.scan()
         self.layers()
         self.placed()
