@@ -167,16 +167,20 @@ define run_stage
 	@cat $(BUILD)/logs/$(2).time
 endef
 
-# Layout pictures of the placed and the routed design for the README,
+# Layout pictures of the placed and the routed design for the README, and
+# the congestion map of the global route around the notch's inner corner,
 # drawn by OpenROAD's viewer without a display.
-OPENROAD ?= openroad
-PICTURE   = env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(BUILD) \
-            PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WIRES=$(3) $(OPENROAD) -no_splash flow/picture.tcl \
-            > $(BUILD)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
-pictures: $(BUILD)/3_2_place_dp.odb $(BUILD)/6_final.odb
+OPENROAD     ?= openroad
+INNER_CORNER := 140 60 260 170
+PICTURE       = env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(BUILD) \
+                PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WIRES=$(3) PICTURE_CONGESTION=$(4) PICTURE_AREA="$(5)" \
+                $(OPENROAD) -no_splash flow/picture.tcl \
+                > $(BUILD)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
+pictures: $(BUILD)/3_2_place_dp.odb $(BUILD)/5_1_grt.odb $(BUILD)/6_final.odb
 	@mkdir -p $(BUILD)/logs
-	$(call PICTURE,$(BUILD)/3_2_place_dp.def,doc/images/placed.png,0)
-	$(call PICTURE,$(BUILD)/6_final.def,doc/images/routed.png,1)
+	$(call PICTURE,$(BUILD)/3_2_place_dp.def,doc/images/placed.png,0,0,)
+	$(call PICTURE,$(BUILD)/5_1_grt.def,doc/images/congestion.png,0,1,$(INNER_CORNER))
+	$(call PICTURE,$(BUILD)/6_final.def,doc/images/routed.png,1,0,)
 
 # Supply feed points of the bump array, for the sign-off configuration.
 bumps: $(BUILD)/2_floorplan.odb
