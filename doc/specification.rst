@@ -493,21 +493,39 @@ when it is clear. Leaving test mode requires a reset of both domains.
 
 The outline is an L: a 4:3 rectangle of width W and height H whose north-east
 corner, W/3 by H/2, is left to the output merger. The L's area is
-5/6 W H = 5/8 W^2. The starting utilization of 53% over the L fixes its size
-from the first synthesis at full size, as derived below.
+5/6 W H = 5/8 W^2. It was sized once for a starting utilization of 53% and is
+frozen. The notch carries placement and routing blockages on every layer and
+no grid.
+
+The starting utilization is the area of the synthesized standard cells and
+of the macros, both by their LEF sizes, over the L as drawn. The scan flops
+are swapped in after the floorplan and are not counted. The floorplan stage
+stops when the netlist that it reads leaves 53% by more than one point. The
+frozen netlist gives the figures below.
 
 ==============================================  ==================
 Quantity                                        Value
 ==============================================  ==================
-standard-cell area of the first synthesis       17,002.8 um^2
+cells, synthesized                              118,779
+standard-cell area, synthesized                 16,987.2 um^2
+standard-cell area with 19,953 scan flops       18,441.3 um^2
 macro area (6 + 8 + 1 macros)                   12,791.9 um^2
-L area at 53%                                   56,216 um^2
-W = sqrt(8/5 x L area)                          299.9 um
+L area at 53%, synthesized cells and macros     56,187 um^2
+W = sqrt(8/5 x L area)                          299.8 um
 die, on the row and site grid                   300.024 x 225.180 um
 notch                                           100.008 x 112.590 um
 L area as drawn                                 56,299.5 um^2
 starting utilization over the L                 52.9%
+the same with the scan flops                    55.5%
 ==============================================  ==================
+
+The outline follows from the synthesized area. W is rounded to a multiple of
+0.648 um and H to 0.54 um, so that the notch's corner lies on the site and
+row grid. The synthesis report gives 29,512.1 um^2 for the whole netlist, in
+which the macros count with their Liberty area of 12,524.9 um^2. Earlier
+figures of 16,720.2 um^2 for the synthesized cells subtracted the macros'
+LEF area from that total instead. The first synthesis (17,002.8 um^2) rounds
+to the same die.
 
 The plan's estimate of 8,000 um^2 of cells (about 50,000 cells) was low: the
 multipliers that the stated rates need make up about half of the datapath,
@@ -515,21 +533,18 @@ and the first synthesis at LANES = 2 gave 119,057 cells. LANES = 4 was not
 synthesized. A lane's chi-square and accumulation paths take one pair a
 cycle whatever its number of candidates, so four lanes hold twice the lane
 multipliers and the count can only rise. LANES = 2 is therefore the value
-nearest the planned size. The notch carries placement and routing blockages on every layer and
-no grid.
-
-The RTL is frozen with the outline above. The frozen netlist holds
-118,779 cells in 16,720.2 um^2, and 16,987.2 um^2 once the scan flops are
-swapped in, which fills 52.9% of the L as drawn, so the outline stands.
-The die's width, height and area are sign-off goals from the freeze on.
+nearest the planned size. The die's width, height and area are sign-off
+goals from the freeze on.
 
 10.2 Regions and macros
 -----------------------
 
 The regions follow the data flow. Every macro has its pins on its west edge
 on M4, so macros are placed in pairs, one mirrored, with their pins facing a
-channel of 8 um that the logic reaches. The positions below scale with the
-die width from the plan's 252 um outline.
+channel of 8 um that the logic reaches. The macro positions scale with the
+die width from the plan's 252 um outline. Back-to-back track-store pairs
+and the two pairs of a weight-store stack stand 2 um apart, since
+abutted macros break the M4 spacing rule between their blockages.
 
 ==============  ====================================================================
 Region          Contents
@@ -539,11 +554,31 @@ west column     trk_rx and lin beside the track pins; regs and the reset
 south middle    track store: six 256x128 macros against the south edge, banks
                 interleaved (A0 B0, A1 B1, A2 B2), each bank pair across a channel
 north arm       lane 0; its four 256x32 against the north edge as two pairs stacked
-                on one channel, 2 um apart, since the macros' pins reach their
-                north and south edges; the 64x256 west of the hub
+                on one channel; the 64x256 west of the hub
 east arm        lane 1; its four 256x32 against the east edge, stacked the same way
 hub             norm, solver, sched and res_tx around the notch's inner corner
 ==============  ====================================================================
+
+The regions of the logic are bounded as follows, in um from the die's
+south-west corner. The west column is the strip west of the track store
+and the lane 0 weight store, and the hub is the part of a 120 um square
+around the notch's inner corner that lies in the L.
+
+==================  ====================  ====================  ========================
+Region              x                     y                     Units
+==================  ====================  ====================  ========================
+west column         0 to 47.6             0 to 225.18           trk_rx, lin
+south-west corner   0 to 47.6             0 to 56.3             regs, reset synchronizers
+north arm           47.6 to 200.016       112.59 to 225.18      lane 0
+east arm            200.016 to 300.024    0 to 112.59           lane 1
+hub                 140 to 260            52.6 to 172.6         norm, solver, sched, res_tx
+==================  ====================  ====================  ========================
+
+Synthesis names only the registers, clock gates and macro wrappers after
+their unit, so a unit's place is judged by those cells. A unit is in its
+region when its centroid lies within 10 um of the region and at least 80%
+of its cells lie within 20 um of it. A unit may therefore spread into its
+neighbours' edges but not settle in another region.
 
 10.3 Pins
 ---------
@@ -560,6 +595,11 @@ notch, inner       result link, half on each inner edge, starting near the
 south              register port and resets in the west, clk below the L's
                    centroid, test and scan ports east of the track store
 =================  ==========================================================
+
+The result pins end 0.048 um (one track) short of the notch's inner edges.
+The router counts the notch as an obstruction, and a pin that touches it
+breaks the end-of-line spacing of M4 and M5. The output merger's wires
+therefore enter the block's outline by that much to reach them.
 
 10.4 Power grid
 ---------------
