@@ -596,10 +596,10 @@ south              register port and resets in the west, clk below the L's
                    centroid, test and scan ports east of the track store
 =================  ==========================================================
 
-The result pins end 0.048 um (one track) short of the notch's inner edges.
-The router counts the notch as an obstruction, and a pin that touches it
-breaks the end-of-line spacing of M4 and M5. The output merger's wires
-therefore enter the block's outline by that much to reach them.
+The result pins end 0.096 um (two tracks) short of the notch's inner
+edges. The router counts the notch as an obstruction of wide metal, which
+wants 0.072 um of space on M4 and M5. The output merger's wires therefore
+enter the block's outline by that much to reach them.
 
 10.4 Power grid
 ---------------

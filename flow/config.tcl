@@ -77,7 +77,7 @@ set vstate_lift       20.0
 set pin_pitch         0.384
 set clock_pin_x       110.0
 set result_pin_start  2.0
-set notch_pin_inset   0.048
+set notch_pin_inset   0.096
 
 # ---------------------------------------------------------------------------
 # Power grid
@@ -102,9 +102,9 @@ set place_density     0.62
 # cells. The unnamed cells within three levels of the vertex state's read
 # data count as u_vstate and are held east of the macro, on the side that
 # its pins face, because their wires otherwise cross the macro on M6 and
-# overflow at its pin edges. Fences that held the lanes, the hub and the west column in
-# their regions overflowed global routing (run record r09).
-set vstate_reader_depth 3
+# overflow at its pin edges. Fences that held the lanes, the hub and the
+# west column in their regions overflowed global routing (run record r09).
+set reader_depth      3
 set unit_fences {
   vstate_readers named {u_vstate}
                  {166.6  112.6  199.0  184.0}

@@ -58,9 +58,9 @@ pins_up $track_link 0 [expr {$height / 2 - $span / 2}] -1
 # ---------------------------------------------------------------------------
 # Notch: result link, on both inner edges from the inner corner
 # ---------------------------------------------------------------------------
-# The router counts the notch as an obstruction, and a pin that touches it
-# breaks the end-of-line spacing. These pins therefore end one track short
-# of the edge.
+# The router counts the notch as an obstruction, which is wide metal to
+# M4 and M5 and wants 0.072 um of space. These pins therefore end two
+# tracks short of the edge.
 set result_link [port_names {res_valid res_ready res_first res_last res_data*}]
 set half [expr {[llength $result_link] / 2}]
 set start [expr {$result_pin_start * $scale}]

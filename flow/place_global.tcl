@@ -55,7 +55,7 @@ foreach macro [$block getInsts] {
     lappend front $macro
   }
 }
-for {set level 0} {$level < $vstate_reader_depth} {incr level} {
+for {set level 0} {$level < $reader_depth} {incr level} {
   set next {}
   foreach inst $front {
     foreach iterm [$inst getITerms] {
