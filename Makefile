@@ -198,7 +198,7 @@ check-floorplan: $(BUILD)/3_2_place_dp.odb
 	  --chains $(BUILD)/scan_chains.txt --platform $(PLATFORM_DIR)
 
 # The check must fail on a layout whose trk_valid pin was moved to the south
-# edge.
+# edge, and on one whose lin cells were moved into the east arm.
 check-floorplan-bad: $(BUILD)/3_2_place_dp.odb
 	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  text = re.sub(r"(- trk_valid \+ NET .*?\+ FIXED \( )-?\d+ -?\d+", r"\g<1>50000 120", text, count=1, flags=re.S); \
@@ -208,13 +208,16 @@ check-floorplan-bad: $(BUILD)/3_2_place_dp.odb
 	  cat $(BUILD)/logs/bad_pin.log; echo "check-floorplan-bad: the moved pin was not found"; exit 1; fi
 	@grep "FAIL pins: trk_valid" $(BUILD)/logs/bad_pin.log
 	@tail -1 $(BUILD)/logs/bad_pin.log
+	@if $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/3_2_place_dp.def --config flow/config.tcl \
+	  --chains $(BUILD)/scan_chains.txt --platform $(PLATFORM_DIR) | grep -q "FAIL units: lin "; then \
+	  echo "check-floorplan-bad: lin is out of its region already, so moving it proves nothing"; exit 1; fi
 	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	  text = re.sub(r"(- u_lane1\.\S+ \S+ \+ PLACED \( )-?\d+ -?\d+", r"\g<1>60000 180000", text); \
+	  text = re.sub(r"(- u_lin\.\S+ \S+ \+ PLACED \( )-?\d+ -?\d+", r"\g<1>250000 50000", text); \
 	  open(sys.argv[2], "w").write(text)' $(BUILD)/3_2_place_dp.def $(BUILD)/bad_unit.def
 	@if $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/bad_unit.def --config flow/config.tcl \
 	  --chains $(BUILD)/scan_chains.txt --platform $(PLATFORM_DIR) > $(BUILD)/logs/bad_unit.log; then \
-	  cat $(BUILD)/logs/bad_unit.log; echo "check-floorplan-bad: lane 1 in the north arm was not found"; exit 1; fi
-	@grep "FAIL units: lane1" $(BUILD)/logs/bad_unit.log
+	  cat $(BUILD)/logs/bad_unit.log; echo "check-floorplan-bad: lin in the east arm was not found"; exit 1; fi
+	@grep "FAIL units: lin " $(BUILD)/logs/bad_unit.log
 	@tail -1 $(BUILD)/logs/bad_unit.log
 	@echo "check-floorplan-bad: the check failed, as it must"
 
