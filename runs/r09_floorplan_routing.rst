@@ -28,8 +28,7 @@ plain flop taken as its scan twin, and the stage stops as it must:
 .. code-block:: text
 
    floorplan: cells 18432.7 um2, macros 12791.9 um2, utilization 55.46 % over the L of 56299.5 um2
-   floorplan: the netlist fills 55.46 % of the frozen L, more than 1 point from 53 %;
-    the outline stays, so the netlist or the plan must change
+   floorplan: the netlist fills 55.46 % of the frozen L, more than 1 point from 53 %; the outline stays, ...
 
 The flow's router ended with 138 markers. 136 lay between the result pins
 and the notch, which the router counts as an obstruction, and 2
