@@ -22,7 +22,7 @@ FLOW     := flow/config.tcl flow/libraries.tcl flow/report.tcl
 CLOSURE  := flow/config.tcl flow/closure.tcl flow/corners.tcl flow/report.tcl flow/clock_report.tcl
 
 .PHONY: all synth floorplan place cts grt route eco final gds views signoff bumps pictures early-def ci-flow \
-  check-floorplan check-floorplan-bad clean FORCE
+  check-floorplan check-floorplan-bad check-outline-bad clean FORCE
 all: gds
 
 # ---------------------------------------------------------------------------
@@ -206,16 +206,20 @@ define run_stage
 	@cat $(BUILD)/logs/$(2).time
 endef
 
-# Layout pictures of the placed and the routed design for the README,
+# Layout pictures of the placed and the routed design for the README, and
+# the congestion map of the global route around the notch's inner corner,
 # drawn by OpenROAD's viewer without a display.
-OPENROAD ?= openroad
-PICTURE   = env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(BUILD) \
-            PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WIRES=$(3) $(OPENROAD) -no_splash flow/picture.tcl \
-            > $(BUILD)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
-pictures: $(BUILD)/3_2_place_dp.odb $(BUILD)/6_final.odb
+OPENROAD     ?= openroad
+INNER_CORNER := 140 60 260 170
+PICTURE       = env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(BUILD) \
+                PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WIRES=$(3) PICTURE_CONGESTION=$(4) PICTURE_AREA="$(5)" \
+                $(OPENROAD) -no_splash flow/picture.tcl \
+                > $(BUILD)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
+pictures: $(BUILD)/3_2_place_dp.odb $(BUILD)/5_1_grt.odb $(BUILD)/6_final.odb
 	@mkdir -p $(BUILD)/logs
-	$(call PICTURE,$(BUILD)/3_2_place_dp.def,doc/images/placed.png,0)
-	$(call PICTURE,$(BUILD)/6_final.def,doc/images/routed.png,1)
+	$(call PICTURE,$(BUILD)/3_2_place_dp.def,doc/images/placed.png,0,0,)
+	$(call PICTURE,$(BUILD)/5_1_grt.def,doc/images/congestion.png,0,1,$(INNER_CORNER))
+	$(call PICTURE,$(BUILD)/6_final.def,doc/images/routed.png,1,0,)
 
 # Supply feed points of the bump array, for the sign-off configuration.
 bumps: $(BUILD)/2_floorplan.odb
@@ -233,7 +237,7 @@ check-floorplan: $(BUILD)/3_2_place_dp.odb
 	  --chains $(BUILD)/scan_chains.txt --platform $(PLATFORM_DIR)
 
 # The check must fail on a layout whose trk_valid pin was moved to the south
-# edge.
+# edge, and on one whose lin cells were moved into the east arm.
 check-floorplan-bad: $(BUILD)/3_2_place_dp.odb
 	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  text = re.sub(r"(- trk_valid \+ NET .*?\+ FIXED \( )-?\d+ -?\d+", r"\g<1>50000 120", text, count=1, flags=re.S); \
@@ -243,7 +247,31 @@ check-floorplan-bad: $(BUILD)/3_2_place_dp.odb
 	  cat $(BUILD)/logs/bad_pin.log; echo "check-floorplan-bad: the moved pin was not found"; exit 1; fi
 	@grep "FAIL pins: trk_valid" $(BUILD)/logs/bad_pin.log
 	@tail -1 $(BUILD)/logs/bad_pin.log
+	@if $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/3_2_place_dp.def --config flow/config.tcl \
+	  --chains $(BUILD)/scan_chains.txt --platform $(PLATFORM_DIR) | grep -q "FAIL units: lin "; then \
+	  echo "check-floorplan-bad: lin is out of its region already, so moving it proves nothing"; exit 1; fi
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  text = re.sub(r"(- u_lin\.\S+ \S+ \+ PLACED \( )-?\d+ -?\d+", r"\g<1>250000 50000", text); \
+	  open(sys.argv[2], "w").write(text)' $(BUILD)/3_2_place_dp.def $(BUILD)/bad_unit.def
+	@if $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/bad_unit.def --config flow/config.tcl \
+	  --chains $(BUILD)/scan_chains.txt --platform $(PLATFORM_DIR) > $(BUILD)/logs/bad_unit.log; then \
+	  cat $(BUILD)/logs/bad_unit.log; echo "check-floorplan-bad: lin in the east arm was not found"; exit 1; fi
+	@grep "FAIL units: lin " $(BUILD)/logs/bad_unit.log
+	@tail -1 $(BUILD)/logs/bad_unit.log
 	@echo "check-floorplan-bad: the check failed, as it must"
+
+# The floorplan stage must stop on a netlist that leaves the frozen outline's
+# utilization: here every plain flop of the synthesized netlist is taken as
+# its larger scan twin.
+OUTLINE_BAD := $(BUILD)/outline_bad
+check-outline-bad: $(BUILD)/1_synth.v
+	@mkdir -p $(OUTLINE_BAD)
+	sed 's/DFFHQNx1_ASAP7_75t_/SDFHx1_ASAP7_75t_/' $(BUILD)/1_synth.v > $(OUTLINE_BAD)/1_synth.v
+	@if $(MAKE) --no-print-directory BUILD=$(OUTLINE_BAD) -o $(OUTLINE_BAD)/1_synth.v floorplan \
+	  > $(OUTLINE_BAD)/make.log 2>&1; then \
+	  echo "check-outline-bad: the floorplan took the larger netlist"; exit 1; fi
+	@grep "floorplan: cells\|floorplan: the netlist fills" $(OUTLINE_BAD)/logs/2_floorplan.log
+	@echo "check-outline-bad: the floorplan stopped, as it must"
 
 ci-flow: $(BUILD)/3_1_place_gp.odb
 	$(PNR) flow/checks.tcl > $(BUILD)/logs/checks.log 2>&1 || { tail -30 $(BUILD)/logs/checks.log; exit 1; }

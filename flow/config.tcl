@@ -31,11 +31,17 @@ set dont_use          {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
-# The outline is a 4:3 rectangle less its north-east corner, a third of the
-# width by half the height. Its size gives the starting utilization over the
-# L. All region edges below are those of the plan's 252 um wide outline and
-# are scaled to the real width.
+# The outline is frozen: a 4:3 rectangle less its north-east corner, a third
+# of the width by half the height. The floorplan stops when the synthesized
+# netlist no longer fills the L to within a point of the starting
+# utilization. All region edges below are those of the plan's 252 um wide
+# outline and are scaled to the real width.
+set die_width         300.024
+set die_height        225.180
+set notch_width       100.008
+set notch_height      112.590
 set start_utilization 0.53
+set utilization_band  0.01
 set aspect            0.75
 set plan_width        252.0
 set core_margin       1.08
@@ -56,11 +62,14 @@ set vstate_query      {fakeram7_64x256 {vstate}}
 set pin_channel       8.0
 set macro_halo        1.0
 set stack_gap         2.0
+set pair_gap          2.0
+set channel_density   30
+set channel_mouth     6.0
 set sliver_height     14.0
 set tstore_west       40.0
 set north_arm_x       40.0
 set hub_width         28.0
-set vstate_lift       5.0
+set vstate_lift       20.0
 
 # ---------------------------------------------------------------------------
 # Pins
@@ -68,6 +77,7 @@ set vstate_lift       5.0
 set pin_pitch         0.384
 set clock_pin_x       110.0
 set result_pin_start  2.0
+set notch_pin_inset   0.096
 
 # ---------------------------------------------------------------------------
 # Power grid
@@ -84,7 +94,21 @@ set m9_resistance     0.0089
 # ---------------------------------------------------------------------------
 # Signals route on M2 to M7, since M1 holds the cells' pins and rails.
 set signal_layers     M2-M7
+set route_reserve     0.25
 set place_density     0.62
+
+# Unit fences (um on the frozen die), for global placement only. A fence
+# holds the whole of its units, registers and logic, or only their named
+# cells. The unnamed cells within three levels of the vertex state's read
+# data count as u_vstate and are held east of the macro, on the side that
+# its pins face, because their wires otherwise cross the macro on M6 and
+# overflow at its pin edges. Fences that held the lanes, the hub and the
+# west column in their regions overflowed global routing (run record r09).
+set reader_depth      3
+set unit_fences {
+  vstate_readers named {u_vstate}
+                 {166.6  112.6  199.0  184.0}
+}
 
 # ---------------------------------------------------------------------------
 # Scan
