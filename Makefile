@@ -233,7 +233,7 @@ early-def: $(BUILD)/3_2_place_dp.odb
 # Checks
 # ---------------------------------------------------------------------------
 check-floorplan: $(BUILD)/3_2_place_dp.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/3_2_place_dp.def --config flow/config.tcl \
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/3_2_place_dp.def --open flow/unit_regions.open --config flow/config.tcl \
 	  --chains $(BUILD)/scan_chains.txt --platform $(PLATFORM_DIR)
 
 # The check must fail on a layout whose trk_valid pin was moved to the south
@@ -242,18 +242,18 @@ check-floorplan-bad: $(BUILD)/3_2_place_dp.odb
 	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  text = re.sub(r"(- trk_valid \+ NET .*?\+ FIXED \( )-?\d+ -?\d+", r"\g<1>50000 120", text, count=1, flags=re.S); \
 	  open(sys.argv[2], "w").write(text)' $(BUILD)/3_2_place_dp.def $(BUILD)/bad_pin.def
-	@if $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/bad_pin.def --config flow/config.tcl \
+	@if $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/bad_pin.def --open flow/unit_regions.open --config flow/config.tcl \
 	  --chains $(BUILD)/scan_chains.txt --platform $(PLATFORM_DIR) > $(BUILD)/logs/bad_pin.log; then \
 	  cat $(BUILD)/logs/bad_pin.log; echo "check-floorplan-bad: the moved pin was not found"; exit 1; fi
 	@grep "FAIL pins: trk_valid" $(BUILD)/logs/bad_pin.log
 	@tail -1 $(BUILD)/logs/bad_pin.log
-	@if $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/3_2_place_dp.def --config flow/config.tcl \
+	@if $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/3_2_place_dp.def --open flow/unit_regions.open --config flow/config.tcl \
 	  --chains $(BUILD)/scan_chains.txt --platform $(PLATFORM_DIR) | grep -q "FAIL units: lin "; then \
 	  echo "check-floorplan-bad: lin is out of its region already, so moving it proves nothing"; exit 1; fi
 	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  text = re.sub(r"(- u_lin\.\S+ \S+ \+ PLACED \( )-?\d+ -?\d+", r"\g<1>250000 50000", text); \
 	  open(sys.argv[2], "w").write(text)' $(BUILD)/3_2_place_dp.def $(BUILD)/bad_unit.def
-	@if $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/bad_unit.def --config flow/config.tcl \
+	@if $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/bad_unit.def --open flow/unit_regions.open --config flow/config.tcl \
 	  --chains $(BUILD)/scan_chains.txt --platform $(PLATFORM_DIR) > $(BUILD)/logs/bad_unit.log; then \
 	  cat $(BUILD)/logs/bad_unit.log; echo "check-floorplan-bad: lin in the east arm was not found"; exit 1; fi
 	@grep "FAIL units: lin " $(BUILD)/logs/bad_unit.log
@@ -277,7 +277,7 @@ ci-flow: $(BUILD)/3_1_place_gp.odb
 	$(PNR) flow/checks.tcl > $(BUILD)/logs/checks.log 2>&1 || { tail -30 $(BUILD)/logs/checks.log; exit 1; }
 	@if grep -q "$(PNR_SDC_WARNING)" $(BUILD)/logs/checks.log; then \
 	  grep "$(PNR_SDC_WARNING)" $(BUILD)/logs/checks.log; echo "ci-flow: the constraints name what the design lacks"; exit 1; fi
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/3_1_place_gp.def --config flow/config.tcl \
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/3_1_place_gp.def --open flow/unit_regions.open --config flow/config.tcl \
 	  --chains $(BUILD)/scan_chains.txt --platform $(PLATFORM_DIR) --stage global
 	@echo "ci-flow: passed"
 

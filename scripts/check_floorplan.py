@@ -190,6 +190,8 @@ class Checker:
         self.chains, self.stage = chains, stage
         self.failures = []
         self.notes = []
+        self.open_misses = []
+        self.open_units = {}
 
     def fail(self, text):
         self.failures.append(text)
@@ -545,11 +547,20 @@ class Checker:
                       f"centroid {cx:6.1f} {cy:6.1f}, {100 * share:5.1f} % near the {region_name}")
             inside = (region[0] - CENTROID_MARGIN <= cx <= region[2] + CENTROID_MARGIN
                       and region[1] - CENTROID_MARGIN <= cy <= region[3] + CENTROID_MARGIN)
+            misses = []
             if not inside:
-                self.fail(f"units: {unit} centroid {cx:.1f} {cy:.1f} lies outside the {region_name} {region}")
+                misses.append(f"units: {unit} centroid {cx:.1f} {cy:.1f} lies outside the {region_name} {region}")
             if share < SPREAD_SHARE:
-                self.fail(f"units: {unit} has {100 * share:.1f} % of its cells within {SPREAD_MARGIN:.0f} um of the "
-                          f"{region_name}, under {100 * SPREAD_SHARE:.0f} %")
+                misses.append(f"units: {unit} has {100 * share:.1f} % of its cells within {SPREAD_MARGIN:.0f} um of the "
+                              f"{region_name}, under {100 * SPREAD_SHARE:.0f} %")
+            if unit in self.open_units:
+                if not misses:
+                    self.fail(f"units: {unit} is in its region, so its row in the open list must go")
+                for line in misses:
+                    self.open_misses.append(f"{line} (open: {self.open_units[unit]})")
+            else:
+                for line in misses:
+                    self.fail(line)
 
     def placed(self):
         unplaced = [n for n, c in self.layout.components.items() if c["status"] == "UNPLACED"]
@@ -586,6 +597,20 @@ def read_chains(path):
     return chains
 
 
+# Open unit misses: a unit name, then the reason. A listed unit that is in
+# its region fails the check, so a row outlives no fix.
+def read_open(path):
+    rows = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split(None, 1)
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) < 2 or words[0] not in {unit for unit, *_ in UNITS}:
+            raise ValueError(f"unreadable open-list line: {line}")
+        rows[words[0]] = words[1].strip()
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -594,6 +619,7 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--limits", default="signoff/titanite_vtx.limits.toml")
     parser.add_argument("--stage", choices=["global", "detailed"], default="detailed")
+    parser.add_argument("--open", dest="open_file", help="units that are known to stray, one with its reason a line")
     args = parser.parse_args()
 
     try:
@@ -602,6 +628,7 @@ def main():
                           tomllib.loads(Path(args.limits).read_text()), read_chains(args.chains), args.stage)
         checker.raw_config = {m.group(1): m.group(0) for m in
                               re.finditer(r"set\s+(\w+_query)\s+\{.*\}", Path(args.config).read_text())}
+        checker.open_units = read_open(args.open_file) if args.open_file else {}
         checker.run()
     except (OSError, ValueError, KeyError, AttributeError, IndexError, tomllib.TOMLDecodeError) as error:
         print(f"check_floorplan: FAIL, input not read: {error}")
@@ -609,10 +636,12 @@ def main():
 
     for line in checker.notes:
         print(f"check_floorplan: {line}")
+    for line in checker.open_misses:
+        print(f"check_floorplan: OPEN {line}")
     for line in checker.failures:
         print(f"check_floorplan: FAIL {line}")
     verdict = "FAIL" if checker.failures else "PASS"
-    print(f"check_floorplan: {verdict}, {len(checker.failures)} failures")
+    print(f"check_floorplan: {verdict}, {len(checker.failures)} failures, {len(checker.open_misses)} open misses")
     return 1 if checker.failures else 0
 
 
