@@ -182,7 +182,8 @@ check-views-bad: views
 # ---------------------------------------------------------------------------
 # Sign-off of the whole block, from a clean build
 # ---------------------------------------------------------------------------
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS  ?= 4
+SIGNOFF_FLAGS ?= --record
 
 # The project's own checks and the sign-off run both run, and the target
 # fails if either does. The run writes its figures to runs/signoff.csv.
@@ -193,8 +194,9 @@ signoff:
 	@status=0; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) check-views check-views-bad || status=1; \
+	$(MAKE) check-floorplan check-floorplan-bad check-outline-bad || status=1; \
 	/usr/bin/time -f "signoff: %e s, %M KB" -o $(BUILD)/logs/signoff.time \
-	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/full || status=1; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	cat $(BUILD)/logs/signoff.time; \
 	exit $$status
 
