@@ -21,7 +21,7 @@ FLOW_SDC := constraints/flow.sdc $(SDC)
 FLOW     := flow/config.tcl flow/libraries.tcl flow/report.tcl
 CLOSURE  := flow/config.tcl flow/closure.tcl flow/corners.tcl flow/report.tcl flow/clock_report.tcl
 
-.PHONY: all synth floorplan place cts grt route eco final gds views signoff bumps pictures early-def ci-flow \
+.PHONY: all synth floorplan place cts grt route eco final gds views signoff bumps bumps-bad pictures early-def ci-flow \
   check-floorplan check-floorplan-bad clean FORCE
 all: gds
 
@@ -178,10 +178,28 @@ pictures: $(BUILD)/3_2_place_dp.odb $(BUILD)/6_final.odb
 	$(call PICTURE,$(BUILD)/3_2_place_dp.def,doc/images/placed.png,0)
 	$(call PICTURE,$(BUILD)/6_final.def,doc/images/routed.png,1)
 
-# Supply feed points of the bump array, for the sign-off configuration.
+# Supply feed points under the chip's bump array, written as the sign-off
+# configuration's [power] sources. The nominal placement is offset (0, 0), R0.
+BUMP_DX     ?= 0
+BUMP_DY     ?= 0
+BUMP_ORIENT ?= R0
+BUMP_OUT    ?= signoff/$(TOP).power.toml
+BUMPS        = env BUMP_DX=$(BUMP_DX) BUMP_DY=$(BUMP_DY) BUMP_ORIENT=$(BUMP_ORIENT) BUMP_OUT=$(1) \
+               BUMP_CLEARANCE=$(2) $(PNR) flow/bumps.tcl
+
 bumps: $(BUILD)/2_floorplan.odb
-	$(PNR) flow/bumps.tcl > $(BUILD)/logs/bumps.log 2>&1 || { tail -20 $(BUILD)/logs/bumps.log; exit 1; }
+	@mkdir -p $(BUILD)/logs
+	$(call BUMPS,$(BUMP_OUT),0) > $(BUILD)/logs/bumps.log 2>&1 || { grep "^bumps:" $(BUILD)/logs/bumps.log; tail -5 $(BUILD)/logs/bumps.log; exit 1; }
 	@grep "^bumps:" $(BUILD)/logs/bumps.log
+
+# The target must fail when pads may overhang the die by half their width.
+bumps-bad: $(BUILD)/2_floorplan.odb
+	@mkdir -p $(BUILD)/logs
+	@if $(call BUMPS,$(BUILD)/bumps_bad.toml,-8) > $(BUILD)/logs/bumps_bad.log 2>&1; then \
+	  grep "^bumps:" $(BUILD)/logs/bumps_bad.log; echo "bumps-bad: overhanging pads were written"; exit 1; fi
+	@grep "reaches off the die" $(BUILD)/logs/bumps_bad.log | head -3
+	@tail -1 $(BUILD)/logs/bumps_bad.log
+	@echo "bumps-bad: the check failed, as it must"
 
 # The placed DEF for the early sign-off run.
 early-def: $(BUILD)/3_2_place_dp.odb
