@@ -565,18 +565,44 @@ south              register port and resets in the west, clk below the L's
 ---------------
 
 Signals route on M2 to M7. M1 and M2 follow the cell rails, M5 and M6 carry
-the platform's strap pattern, M7 straps of 0.544 um at a 10.8 um pitch tie
-them to a mesh of 1.6 um straps at a 20 um pitch on M8 and M9. The block's
-supply pins are on M9. The chip's bump array feeds each rail on M9 at a
-40 um pitch, and each bump enters the IR-drop analysis as four points spread
-over its 16 um pad, because one point a bump overstates the drop. Each
-rail's columns lie on every other strap of that rail, VDD from x = 16.08 um
-and VSS from x = 6.08 um, so that the outer columns of both rails lie within
-17 um of the die's west and east edges; the outer pads reach past the edge
-onto the chip's top metal. Rows stand at y = 20 + 40k um for VDD and
-40 + 40k um for VSS. The drop
-limit is 3% per rail, with 5 mW for each 256x128 macro (all six taken as
-active), 2 mW for each 256x32 and 4 mW for the 64x256.
+the platform's strap pattern, and M7 ties them to a mesh on M8 and M9, which
+carry only supply. The block's supply pins are its M9 straps. The straps are
+listed below, with the pitch of each rail. VDD and VSS straps alternate at
+half that pitch.
+
+=====  ===========  ===========  =========================================
+Layer  Width (um)   Pitch (um)   Direction and use
+=====  ===========  ===========  =========================================
+M1     0.018        row          horizontal, on the cell rails
+M2     0.018        row          horizontal, on the cell rails
+M5     0.12         5.4          vertical, platform pattern
+M6     0.288        5.4          horizontal, platform pattern
+M7     0.544        10.8         vertical, ties M6 to the mesh
+M8     1.8          8.0          horizontal mesh
+M9     1.8          8.0          vertical mesh and supply pins
+=====  ===========  ===========  =========================================
+
+The chip's bump array feeds both rails on M9. It is a square lattice of
+16 um pads with a pitch of 40 um in x and y for each rail, and each VSS pad
+stands at the centre of a square of four VDD pads, so that neighbouring pads
+are 4 um apart. This lattice maps onto itself under both mirrors about a
+VDD pad. The block's place under the array is therefore fully given by the
+offset (dx, dy) of one VDD pad from the die's origin, with 0 <= dx, dy < 40 um,
+and every orientation (R0, MX, MY, R180) gives the same pads as R0 at the
+same offset. The nominal offset is (0, 0).
+
+Only pads that lie wholly on the die feed the block. None overhangs an edge
+or lies in the notch, so 26 to 39 pads of each rail remain, depending on the
+offset. The M9 pitch of a rail (8 um) plus a strap's width (1.8 um) is less
+than the pad's width, so every pad lies over one or two whole M9 straps of
+its own rail wherever the array falls. Each of these straps enters the
+IR-drop analysis as four points 4 um apart under the pad, because one point
+a bump overstates the drop. A load near a die edge can be up to 48 um in x
+and in y from the nearest pad of a rail.
+
+The drop limit is 3% of the supply per rail at every offset and
+orientation, with 5 mW for each 256x128 macro (all six taken as active),
+2 mW for each 256x32 and 4 mW for the 64x256.
 
 11. Clocking
 ============
