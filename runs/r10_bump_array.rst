@@ -146,7 +146,11 @@ The drop exceeds 3% on VDD at offset (15.1, 7.9), by 0.27 points, so
 offsets other than the nominal one are not yet allowed. The next step is a
 stronger mesh in the south-east corner (M8 and M9 at their 2.0 um maximum
 width, or denser M7 straps over the east arm's weight stores), then the
-worst cases again. The cases at (12.1, 7.9) and (39.1, 27.9) gave no
+worst cases again. A trial with the mesh at 7 um a rail, which puts two
+whole straps under every pad away from the die's edges, routed like the
+committed grid (32 overflowing edges, 138 router markers, +31.9 ps setup
+and +12.1 ps hold in the flow's final report), but its drop was not
+measured and it is not committed. The cases at (12.1, 7.9) and (39.1, 27.9) gave no
 figure, and no run scanned the offsets finely: the worst offset rests on
 the reasoning of section 3 and on three measured cases. The sign-off's
 routing and DRC checks, and its whole run, are still to be made on the new
