@@ -641,8 +641,8 @@ M2     0.018        row          horizontal, on the cell rails
 M5     0.12         5.4          vertical, platform pattern
 M6     0.288        5.4          horizontal, platform pattern
 M7     0.544        10.8         vertical, ties M6 to the mesh
-M8     1.8          8.0          horizontal mesh
-M9     1.8          8.0          vertical mesh and supply pins
+M8     1.8          7.0          horizontal mesh
+M9     1.8          7.0          vertical mesh and supply pins
 =====  ===========  ===========  =========================================
 
 The chip's bump array feeds both rails on M9. It is a square lattice of
@@ -656,9 +656,9 @@ same offset. The nominal offset is (0, 0).
 
 Only pads that lie wholly on the die feed the block. None overhangs an edge
 or lies in the notch, so 26 to 39 pads of each rail remain, depending on the
-offset. The M9 pitch of a rail (8 um) plus a strap's width (1.8 um) is less
-than the pad's width, so every pad lies over one or two whole M9 straps of
-its own rail wherever the array falls. Each of these straps enters the
+offset. Twice the M9 pitch of a rail (7 um) plus a strap's width (1.8 um)
+is less than the pad's width, so every pad lies over two whole M9 straps
+of its own rail wherever the array falls. Each of these straps enters the
 IR-drop analysis as four points 4 um apart under the pad, because one point
 a bump overstates the drop. A load near a die edge can be up to 48 um in x
 and in y from the nearest pad of a rail.

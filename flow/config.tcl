@@ -84,8 +84,6 @@ set notch_pin_inset   0.096
 # ---------------------------------------------------------------------------
 set m7_width          0.544
 set m7_pitch          10.8
-set mesh_width        1.6
-set mesh_pitch        20.0
 set m8_resistance     0.0084
 set m9_resistance     0.0089
 

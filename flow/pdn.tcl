@@ -15,12 +15,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ties them to the mesh, and M8 and M9 carry the supply from the bumps. The
 # supply pins of the block are on M9.
 #
-# Each rail's M9 straps repeat every 8 um, so that a 16 um bump pad covers a
-# whole strap of its own rail wherever the chip's bump array falls. The mesh
-# straps stay under 1.805 um, above which M8 and M9 need two cuts on every
-# via from a narrower wire.
+# Each rail's M9 straps repeat every 7 um, so that a 16 um bump pad covers
+# two whole straps of its own rail wherever the chip's bump array falls. The
+# mesh straps stay under 1.805 um, above which M8 and M9 need two cuts on
+# every via from a narrower wire.
 set mesh_width 1.8
-set mesh_pitch 8.0
+set mesh_pitch 7.0
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
