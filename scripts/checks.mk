@@ -113,3 +113,23 @@ targets-bad: $(BUILD)/3_2_place_dp.odb
 	  echo "targets-bad: the placed database was measured"; exit 1; fi
 	@grep "FAIL cannot measure: no clock tree" $(CHECKS)/targets_placed.log
 	@echo "targets-bad: the check failed, as it must"
+
+# ---------------------------------------------------------------------------
+# Cells and area per unit of the synthesized netlist
+# ---------------------------------------------------------------------------
+# UNIT_DETAIL names units (such as u_lane0) to break down by register group.
+UNIT_NETLIST ?= $(BUILD)/1_synth.v
+UNIT_DETAIL  ?=
+UNIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+UNIT_LIBS    := $(foreach vt,R L SL, \
+  $(UNIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(UNIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(UNIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(UNIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(UNIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+UNIT_MACRO_LIBS := $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(UNIT_LIB_DIR)/$(macro).lib)
+
+.PHONY: unit-table
+unit-table: $(UNIT_NETLIST)
+	$(PYTHON) scripts/unit_table.py --netlist $(UNIT_NETLIST) --liberty $(UNIT_LIBS) \
+	  --macro-liberty $(UNIT_MACRO_LIBS) $(addprefix --detail ,$(UNIT_DETAIL))
