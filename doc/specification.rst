@@ -22,9 +22,9 @@ annealing step then uses only products of stored terms with the current
 vertex.
 
 The block is one flat ASAP7 partition clocked at 850 MHz (1.176 ns) at the
-SS, 0.63 V, 100 C corner. It holds 15 SRAM macros and about 50,000 standard
-cells. Every figure in this document that rests on the typical-only SRAM
-views is an estimate.
+SS, 0.63 V, 100 C corner. It holds 15 SRAM macros and 118,764 standard
+cells (section 1.2). Every figure in this document that rests on the
+typical-only SRAM views is an estimate.
 
 1.1 Data flow
 -------------
@@ -57,6 +57,36 @@ weights, and each lane accumulates its weighted information matrices and
 vectors. After the last track of a step, the solver inverts each candidate's
 matrix and returns the new vertices to the lanes. After six steps the result
 transmitter streams the vertices, their covariances and the final weights.
+
+1.2 Size
+--------
+
+The plan estimated about 50,000 standard cells. The frozen netlist holds
+118,764 cells in 16,987.2 um^2, 2.4 times the estimate. The share of each
+group of units is given below (r13, which lists every unit).
+
+=====================  ========  =============
+Units                  Cells     Cell area
+=====================  ========  =============
+lane 0 and lane 1      55,731    47.5%
+solver                 23,604    19.0%
+lin                    17,413    14.4%
+norm                   9,061     7.6%
+all other units        12,955    11.5%
+=====================  ========  =============
+
+The lanes are sized by the event rate. An event of 256 tracks needs
+6 x 256 x 8 chi-squares and accumulations, and at one candidate a cycle
+per lane the two lanes spend 6,144 of the 7,500 cycles in issue.
+
+Part of the rest is rate that the fit does not use. The linearizer takes a
+track every two cycles, the link's rate, while the fit takes in a new track
+every 27.3 cycles at the measured event interval (r08), about a fourteenth.
+Both lanes receive the same track row, and each keeps its own buffer of the
+track's A and b terms until the weights return (about 3,800 cells each).
+The solver's Newton multipliers serve each candidate once, eight times in a
+step, and normalization's final multipliers work in two cycles of the four
+that a track takes.
 
 2. Number formats
 =================
@@ -457,8 +487,8 @@ write goes first, then a result-transmitter read, then a register-port read.
 =============
 
 The ports, beat formats and registers are given in the interface
-description (doc/interface.rst). Section headings there are referred to by
-title.
+description ("Titanite-VTX interface"). Section headings there are referred
+to by title.
 
 9. Resets and modes
 ===================

@@ -31,7 +31,7 @@ test. The die's width, height and area are sign-off goals.
 | Quantity | Value |
 |---|---|
 | Frozen netlist | 118,764 cells, 19,959 registers |
-| Standard-cell area | 16,720.2 um^2 synthesized, 16,987.2 um^2 with scan flops |
+| Standard-cell area | 16,987.2 um^2 synthesized (r13) |
 | Macro area | 12,791.9 um^2 (15 macros) |
 | Die (bounding box) | 300.024 x 225.180 um, 67,559.4 um^2 |
 | Notch | 100.008 x 112.590 um, north-east corner |
@@ -63,7 +63,7 @@ same run. Figures that rest on the typical-only SRAM views are estimates.
 | Starting utilization over the L | 53% | 52.9% | floorplan, r08 |
 | Cell count | about 50,000 (estimate) | 118,764 synthesized, 136,427 placed | sign-off size, placement, r08 |
 | Final netlist against the synthesized one | proved equal | equal | sign-off equiv, r08 |
-| Placed netlist against the RTL | proved equal | equal, 86 s | eqcheck, r04 |
+| Placed netlist against the RTL | proved equal | equal, 86 s | equivalence check, r04 |
 | Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | sign-off mutants, r08 |
 | Line and branch coverage | 90% | 98.7% lines, 96.8% branches | sign-off coverage, r08 |
 | Scan chains flushed | every chain | 8 chains, 61,416 bits, 0 errors | make own-checks, r08 |
@@ -78,9 +78,16 @@ yet. A second draw of the mutant check (`--seed 2`, after r08) caught only
 draw now catches 25 of 30, one short of the bar. r08 lists the survivors
 and why none of the other six shows at the ports. This miss stands open.
 
-The cell count is 2.4 times the planned estimate because the multipliers that
-the stated rates need make up about half of the datapath; the specification
-(section 10.1) derives the outline from the real count.
+The cell count is 2.4 times the planned estimate of about 50,000. The two
+lanes, which the event rate needs, hold 55,731 of the 118,764 cells. Part of
+the rest is rate that the fit does not use: the linearizer is built for the
+link's rate, about fourteen times the rate at which the fit takes in tracks,
+each lane keeps its own copy of a track's A and b terms, the solver's
+Newton multipliers serve each candidate once a step, and normalization's
+final multipliers work in half the cycles of a track. The specification
+(sections 1.2 and 10.1) gives the breakdown and the outline that follows from
+the count, and record r13 the table by unit, which `make unit-table`
+regenerates after synthesis.
 
 ## Repository
 
@@ -93,7 +100,7 @@ the stated rates need make up about half of the datapath; the specification
 | `tests/` | generated cases (`tests/cases`) and unit tests of the datapath |
 | `constraints/` | SDC of the func and shift modes |
 | `flow/` | layout stages from floorplan to GDS, the ECO stage and the views |
-| `tools/` | the tool layer: synthesis script, make include, versions (see `tools/README.rst`) |
+| `tools/` | the tool layer: synthesis script, make includes, equivalence scripts, versions (see its README, "Titanite-VTX tools") |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `scripts/` | the project's own checks |
 | `runs/` | the run table and the records of deciding runs |
@@ -114,11 +121,14 @@ and the early sign-off run on the placed DEF.
 | `make signoff` | every stage to GDS from a clean build, the project's own checks and the whole sign-off run, which writes `runs/signoff.csv` |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/views` |
 | `make pictures` | the placed and routed layout pictures in `doc/images` |
+| `make unit-table` | cells, registers, buffers, inverters and area of the synthesized netlist by unit |
 | `make own-checks` | scan-shift simulation, four-state reset check, clock and cell-share targets |
 | `make ci` | the checks above |
 
 `build/` may be a link to a folder outside the checkout. The tools needed are
-the synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`, OpenROAD, Verilator, Python 3 with pytest and numpy, and
+the synthesis, layout, simulation and equivalence tools listed in the tools'
+README in `tools/`, OpenROAD, KLayout, Verilator, Python 3.11 or later, and
 the machine's `signoff` command, which is the project's sign-off: only its
-verdict SIGNOFF PASS counts as signed off.
+verdict SIGNOFF PASS counts as signed off. `.ci/run` installs the Python
+packages at the versions pinned in `.ci/requirements.txt` into a virtual
+environment in `build/venv` and runs `make ci` with it.
