@@ -3,7 +3,6 @@
 # ===========================================================================
 
 SYNTH_THREADS ?= 4
-PNR_THREADS   ?= 8
 
 SYNTH_TOOL    := gatesyn
 PNR_TOOL      := laypnr
