@@ -12,7 +12,9 @@ Titanite-VTX runs
 Each run that decided something has a record beside this file. Timing is
 at the SS corner with 5% derates and 35 ps setup uncertainty; before the
 clock tree it uses ideal clocks and estimated wires. Hold is at the FF
-corner. A dash means that the stage did not produce the figure.
+corner. The SRAMs have typical timing views only, which every corner
+uses, so each slack figure is an estimate. A dash means that the stage did
+not produce the figure.
 
 .. list-table::
    :header-rows: 1
@@ -20,9 +22,9 @@ corner. A dash means that the stage did not produce the figure.
    * - Record
      - Commit
      - Stage reached
-     - WNS (ps)
-     - TNS (ps)
-     - Hold WNS (ps)
+     - WNS (ps, estimate)
+     - TNS (ps, estimate)
+     - Hold WNS (ps, estimate)
      - Overflow
      - DRC
      - Cell area (um^2)
@@ -98,6 +100,15 @@ corner. A dash means that the stage did not produce the figure.
      - 26 tracks (reserve)
      - 0
      - 20,014.1
+   * - r13_unit_size
+     - 5d03340
+     - cells by unit, frozen netlist
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 16,987.2 (synthesis)
 
 2. Recorded figures
 ===================

@@ -12,7 +12,8 @@ r06: first clock tree and route
 The placed design of r03 was taken through the clock tree, timing repair
 at both corners, global and detailed routing, the scripted ECO stage, the
 final database and the GDS merge. The SRAM clock pins were hung on the
-register tree with a lead of 21 to 31 ps at the slow corner. Every stage
+register tree with a lead of 21 to 31 ps at the slow corner (an estimate,
+as below). Every stage
 ran in under a minute (the whole flow in about six minutes on eight
 threads, 3.4 GB at most).
 
@@ -20,20 +21,22 @@ threads, 3.4 GB at most).
 ==========
 
 The figures below are the layout tool's, with its own extracted
-parasitics, and the project's targets script on the final database.
+parasitics, and the project's targets script on the final database. The
+SRAMs have typical timing views only, which the slow and fast corners use
+as well, so slack, skew and insertion delay are estimates.
 
-======================================  =====================  ==============
-Figure                                  Value                  Limit
-======================================  =====================  ==============
-setup WNS at SS                         +38.9 ps               0
-hold WNS at FF                          +6.6 ps                0
-skew, flops and SRAM pins, SS / FF      77.3 / 50.4 ps         80 ps
-insertion delay, SS / FF                325.3 / 196.8 ps       350 ps
-hold buffers                            8,872 cells, 3.57%     10% of area
-SLVT                                    10.56% of cells        25%
-global-route overflow                   22 tracks on 22 edges  none
-router markers after the ECO stage      1,022                  none
-======================================  =====================  ==============
+=============================================  =====================  ===========
+Figure                                         Value                  Limit
+=============================================  =====================  ===========
+setup WNS at SS (estimate)                     +38.9 ps               0
+hold WNS at FF (estimate)                      +6.6 ps                0
+skew, flops and SRAM pins, SS / FF (estimate)  77.3 / 50.4 ps         80 ps
+insertion delay, SS / FF (estimate)            325.3 / 196.8 ps       350 ps
+hold buffers                                   8,872 cells, 3.57%     10% of area
+SLVT                                           10.56% of cells        25%
+global-route overflow                          22 tracks on 22 edges  none
+router markers after the ECO stage             1,022                  none
+=============================================  =====================  ===========
 
 The skew is measured from the earliest SRAM clock pin to the latest flop,
 so the SRAMs' intended lead is part of it; the flops alone spread 13.8 ps.

@@ -55,16 +55,17 @@ counts 4.
 4. Figures
 ==========
 
-The main figures of the run are given below.
+The main figures of the run are given below. Slack, power and IR drop rest
+on the SRAMs' typical-only views and are estimates.
 
 =====================================  =============
 Figure                                 Value
 =====================================  =============
-setup slack, func, SS                  +49.3 ps
-hold slack, func, FF / SS              +7.0 / +26.8 ps
-hold slack, shift, SS                  -127.9 ps
-IR drop VDD / VSS                      4.85 / 4.40%
-power on the workload                  134.1 mW
+setup slack, func, SS (estimate)       +49.3 ps
+hold slack, func, FF / SS (estimate)   +7.0 / +26.8 ps
+hold slack, shift, SS (estimate)       -127.9 ps
+IR drop VDD / VSS (estimate)           4.85 / 4.40%
+power on the workload (estimate)       134.1 mW
 lines / branches covered               98.7 / 96.8%
 wire length                            924,202 um
 DRC markers beyond a stock block's     0
