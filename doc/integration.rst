@@ -184,7 +184,8 @@ Chain      Input        Output        Flops    Notes
 7          scan_in[7]   scan_out[7]   2,495    clk flops
 =========  ===========  ============  =======  ==================================
 
-The 19,953 scan flops are every register but the six first stages of the
+The 19,953 scan flops are every register but the six with asynchronous
+clear, which form the two-register chains of the three reset
 synchronizers. Each scan flop passes its state inverted to the next, and
 the lockup latch does not invert. The chain order is written by the layout
 flow with the layout (``scan_chains.txt``).
