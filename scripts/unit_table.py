@@ -202,14 +202,18 @@ def attribute(instances, cells, ports, key_of):
     ports_bit = bit(PORTS)
     forward = {}
     backward = {}
+    started_forward = set()
+    started_backward = set()
 
-    # Fan-out: OR of the keys of named sinks, through unnamed cells.
+    # Fan-out: OR of the keys of named sinks, through unnamed cells. A cell
+    # met again on its own path, which only a logic loop gives, adds nothing.
     def reach_forward(start):
         stack = [(start, False)]
         while stack:
             number, expanded = stack.pop()
-            if number in forward:
+            if number in forward or (not expanded and number in started_forward):
                 continue
+            started_forward.add(number)
             master, _, connections = instances[number]
             outs = [net for pin, nets in connections.items() if pin in cells[master].outputs for net in nets]
             if expanded:
@@ -232,8 +236,9 @@ def attribute(instances, cells, ports, key_of):
         stack = [(start, False)]
         while stack:
             number, expanded = stack.pop()
-            if number in backward:
+            if number in backward or (not expanded and number in started_backward):
                 continue
+            started_backward.add(number)
             master, _, connections = instances[number]
             ins = [net for pin, nets in connections.items() if pin not in cells[master].outputs for net in nets]
             if expanded:
