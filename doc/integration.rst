@@ -16,20 +16,23 @@ the inner corner. Every figure below that rests on the SRAMs' typical-only
 timing views (slack, insertion delay, skew, power and IR drop) is an
 estimate. Figures name the run that made them.
 
-``make views`` writes the hand-off views into ``build/views``. They are
-listed below.
+``make views`` builds the hand-off views from the final layout, and every
+clean rebuild by ``make signoff`` builds and checks them. The abstract and
+both timing models are also kept under ``views/``, and every whole sign-off
+run compares them with those just built. The files are listed below.
 
 ==========================  ===================================================
 File                        Contents
 ==========================  ===================================================
-``titanite_vtx.gds``        layout with the cells' own shapes
-``titanite_vtx.lef``        abstract with the L outline, pins and blockages
-``titanite_vtx.v``          final netlist
-``titanite_vtx_slow.lib``   timing model at SS, 0.63 V, 100 C
-``titanite_vtx_fast.lib``   timing model at FF
-``titanite_vtx_slow.spef``  parasitics of the routed block, one per corner
-``titanite_vtx_func.sdc``   constraints of the func mode
-``titanite_vtx_shift.sdc``  constraints of the scan-shift mode
+``titanite_vtx.gds``        layout with the cells merged
+``titanite_vtx.v``          netlist without fill cells
+``titanite_vtx.lef``        abstract with the L outline, pins and obstructions
+``titanite_vtx_slow.lib``   timing model, func mode, SS 0.63 V 100 C
+``titanite_vtx_fast.lib``   timing model, func mode, FF 0.77 V 0 C
+``titanite_vtx_slow.spef``  parasitics at the slow corner
+``titanite_vtx_fast.spef``  parasitics at the fast corner
+``titanite_vtx_func.sdc``   mission-mode constraints, budgets as numbers
+``titanite_vtx_shift.sdc``  scan-shift constraints, budgets as numbers
 ==========================  ===================================================
 
 2. Outline and pins
@@ -52,6 +55,19 @@ L area                  56,299.5 um^2
 core margin             1.08 um on every edge
 ======================  ======================================
 
+The abstract's SIZE is the bounding box, and an OVERLAP polygon gives the
+L. The top's technology LEF must define the OVERLAP layer. The platform's
+file leaves it commented out, and a reader then drops the shape with a
+warning and takes the whole bounding box for the block. The block
+obstructs every layer from M1 to M9 over the whole L, so the top routes
+around the block and never over it.
+
+The block must be placed with its origin on a multiple of 0.048 um in x
+and y, so that its pins stay on the platform's track grid (M4 at
+y = 0.012 + 0.048k um, M5 at x = 0.012 + 0.048k um). A top whose tracks
+were off this grid found no access to any result pin when the views were
+checked.
+
 2.2 Pins
 --------
 
@@ -67,9 +83,9 @@ trk_first, trk_valid, trk_ready        M4     west, x = 0       y = 93.564 to 94
 trk_data[0] to [95]                    M4     west, x = 0       y = 94.716 to 131.196
 res_valid, res_ready, res_first,       M4     notch, x =        y = 114.972 to 116.124
 res_last                                      200.016
-res_data, 30 bits                      M4     notch, x =        y = 116.508 to 127.644
+res_data[0] to [29]                    M4     notch, x =        y = 116.508 to 127.644
                                               200.016
-res_data, 34 bits                      M5     notch, y =        x = 202.380 to 215.052
+res_data[30] to [63]                   M5     notch, y =        x = 202.380 to 215.052
                                               112.590
 reg_clk, reg_rst_n, reg_req, reg_we,   M5     south, y = 0      x = 1.980 to 3.516
 reg_ack
@@ -80,9 +96,11 @@ test_mode, scan_en                     M5     south, y = 0      x = 201.996, 202
 scan_in[0] to [7], scan_out[0] to [7]  M5     south, y = 0      x = 202.764 to 208.524
 =====================================  =====  ================  ===============================
 
-Bus bits follow each other in index order within a group. The LEF gives
-the position of every bit. Every port is characterized with a
-BUFx4_ASAP7_75t_R driver and a 10 fF load.
+Bus bits follow each other in index order within a group, res_data[29:0]
+on the vertical notch edge and res_data[63:30] on the horizontal one. The
+abstract of r12 has the same positions. The result pins may move along the
+notch's inner edges in a later layout, so positions must be taken from the
+delivered abstract.
 
 The supply pins VDD and VSS are the M9 straps of the block's mesh, 1.6 um
 wide at a 20 um pitch for each rail, VDD at x = 16.08 + 20k um and VSS at
@@ -96,9 +114,12 @@ others stop below the notch.
 --------------------
 
 The block has two clocks, listed below. In func mode they are
-asynchronous. In scan shift both run at 100 MHz and must come from one
-source in phase, because chain 0 passes from reg_clk flops to clk flops
-(through a lockup latch) and shift mode times that path as synchronous.
+asynchronous, but the register port's crossing needs the clk period to be
+shorter than the reg_clk period (specification, section 11). At 1.176 ns
+against 10 ns the margin is a factor of 8.5. In scan shift both clocks
+must come from one source and run at 100 MHz in phase, because chain 0
+passes from reg_clk flops to clk flops through a lockup latch and shift
+mode times that path as a synchronous one.
 
 =========  =============  ==============  =====================================
 Clock      Func period    Shift period    Clocks
@@ -113,9 +134,9 @@ synchronizer, and is bounded by one core period of delay in the func mode.
 3.2 Insertion delay and skew
 ----------------------------
 
-One tree balances the flops and the macros' clock pins on clk. The
-figures of r08 with extracted parasitics are given below (estimates,
-since the macro pins are included).
+One tree on clk balances the flops and the macros' clock pins. The tree of
+r08 gave the figures below with extracted parasitics. They include the
+macro pins and are estimates.
 
 ======================================  ==========  ==========  =========
 Figure                                  SS          FF          Limit
@@ -124,15 +145,40 @@ insertion delay, flops and SRAM pins    285.0 ps    175.9 ps    350 ps
 skew, flops and SRAM pins               76.1 ps     50.8 ps     80 ps
 ======================================  ==========  ==========  =========
 
-The timing models carry the insertion delay as ``max_clock_tree_path`` and
-``min_clock_tree_path`` arcs on the clk and reg_clk pins, and the port arcs
-are measured from the clock pin through the tree. The chip's tree must
-therefore balance the block's clock pin against its own sinks with the
-insertion delay of the corner taken from the model.
+Each timing model is one Liberty cell of the func mode at one corner, and
+its arcs count from the edge at its clk or reg_clk pin. The insertion delay
+is carried as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+of each clock pin, whose values of r12 at zero input slew and a rising
+edge are given below. They rest in part on the SRAMs' typical view and are
+estimates.
 
-The port budgets count from the mean clock arrival at the block's
-registers. They are given below in ns for the func mode at the slow
-corner.
+========  ======================  ======================
+Clock     SS, early / late        FF, early / late
+========  ======================  ======================
+clk       191.0 / 241.8 ps        121.4 / 157.1 ps
+reg_clk   123.1 / 132.6 ps        78.4 / 85.0 ps
+========  ======================  ======================
+
+The models were written without a driving cell on the ports, so no arc
+holds the delay of a driver that the top replaces with its own. Outputs
+have delay tables over load. The setup and hold arcs hold the block's 5%
+on-chip-variation derates, but the clock-to-output arcs do not, so the top
+must apply the mission constraints' cell and net derates to the model as
+to any other cell. The mission constraints derate no timing checks, so the
+check arcs are not derated twice. With every port budget at 0, the models'
+port slacks agreed with flat timing of the routed block within 0.8 ps at
+each corner (r12, 484 slacks a corner).
+
+3.3 Port budgets
+----------------
+
+The block's port budgets count from the mean clock arrival at its
+registers, and are given below in ns. Against the edge at the clk pin,
+which is what the model sees, each budget is later by the insertion delay.
+The delivered SDC gives every budget as a number, with the register clock
+pin nearest the mean arrival as reference. Counted from the edge at the
+clk pin and with the 10 ps hold uncertainty, the inputs must be held for
+up to 192 ps at SS and 127 ps at FF (r12, estimates).
 
 ==================  =============  =============
 Ports               Input delay    Output delay
@@ -143,14 +189,19 @@ reg_*               5.0            5.0
 scan and test       5.0 (shift)    5.0 (shift)
 ==================  =============  =============
 
+Every port is constrained with a BUFx4_ASAP7_75t_R driver and a 10 fF load.
+
 4. Resets
 =========
 
-Both resets are active low and may be asserted at any time, asynchronously.
-Each domain takes its reset through a two-register synchronizer and one
-more register, and all logic behind it uses synchronous reset, so each
-clock must run while its reset is asserted. The minimum lengths are given
-below.
+Both resets are active low and may be asserted at any time,
+asynchronously. Each domain takes its reset through a two-register
+synchronizer and one more register, and all logic behind it uses
+synchronous reset. Counting the rising edges of the domain's own clock
+after the pin changes, the logic is in reset from edge 2 after the pin
+falls and out of reset from edge 4 after it rises. A pin that changes
+within the setup time of the first synchronizer register can add one edge
+to a release. The minimum assertions are given below.
 
 ==========  =========  ===========================================
 Reset       Clock      Minimum assertion
@@ -159,12 +210,19 @@ rst_n       clk        3 clk cycles with clk running
 reg_rst_n   reg_clk    3 reg_clk cycles with reg_clk running
 ==========  =========  ===========================================
 
-A core reset alone clears the fit, both track banks, the settings and the
-counters, and truncates a packet in flight on the result link. A reset of
-the register port alone drops the access in progress and leaves the core's
-registers as they are. Leaving test mode requires a reset of both domains,
-because shifting leaves arbitrary state in every register, res_valid
-included.
+The handshake outputs trk_ready, res_valid and reg_ack are masked by the
+reset of their domain, so no transfer completes at an edge where the logic
+behind the port is in reset. A core reset clears the fit, both track
+banks, the settings and the counters, and truncates a packet in flight on
+the result link. The register port sees a core reset of any length through
+a synchronizer of its own, and repeats an access that the reset caught. A
+reset of the register port alone drops the access in progress and leaves
+the core's registers as they are. The interface description ("Titanite-VTX
+interface", section 5) gives the edges of each output and the outcome of
+every order of the two resets.
+
+Leaving test mode requires a reset of both domains, because shifting
+leaves arbitrary state in every register, res_valid included.
 
 5. Test
 =======
@@ -237,11 +295,15 @@ Both rails peak at the east arm's south-east weight store, near
 7. Notch edges
 ==============
 
-The notch holds no cells, no wires and no grid of the block. The layout
-carries placement and routing blockages over the whole notch on every
-layer, and the merger meets the block only at the notch's two inner edges,
-where the result pins are (section 2.2). The pins on the vertical edge are
-M4 and those on the horizontal edge M5, each reaching 0.24 um into the
-block. The merger's wires reach them from inside the notch on the same
-layer. The block's M9 straps east of x = 200 end 1 um below the horizontal
-inner edge.
+The notch holds no cells, no wires and no grid of the block, and the
+output merger meets the block only along the notch's two inner edges. It
+faces the M4 result pins on the vertical edge (x = 200.016 um), the M5
+result pins on the horizontal edge (y = 112.590 um), and the block's
+obstructions on every layer up to both edges. Each pin reaches 0.24 um
+into the block and must be reached on its own layer, straight across the
+edge.
+
+The merger was checked with a keep-out of 2 um from both inner edges,
+across which every result pin was routed straight on its own layer without
+a violation (r12). The block's M9 straps east of x = 200 um end 1 um below
+the horizontal inner edge.
