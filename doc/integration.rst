@@ -102,10 +102,8 @@ abstract of r12 has the same positions. The result pins may move along the
 notch's inner edges in a later layout, so positions must be taken from the
 delivered abstract.
 
-The supply pins VDD and VSS are the M9 straps of the block's mesh, 1.6 um
-wide at a 20 um pitch for each rail, VDD at x = 16.08 + 20k um and VSS at
-x = 6.08 + 20k um. Straps west of the notch run the full height, the
-others stop below the notch.
+The supply pins VDD and VSS are the M9 straps of the block's mesh
+(section 6.1).
 
 3. Clocks
 =========
@@ -148,9 +146,9 @@ skew, flops and SRAM pins               76.1 ps     50.8 ps     80 ps
 Each timing model is one Liberty cell of the func mode at one corner, and
 its arcs count from the edge at its clk or reg_clk pin. The insertion delay
 is carried as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
-of each clock pin, whose values of r12 at zero input slew and a rising
-edge are given below. They rest in part on the SRAMs' typical view and are
-estimates.
+of each clock pin, which a top's timer uses in place of the measured tree.
+Their values of r12 at zero input slew and a rising edge are given below.
+They rest in part on the SRAMs' typical view and are estimates.
 
 ========  ======================  ======================
 Clock     SS, early / late        FF, early / late
@@ -251,46 +249,84 @@ flow with the layout (``scan_chains.txt``).
 6. Power
 ========
 
-6.1 Grid and bumps
-------------------
+6.1 Grid
+--------
 
 Signals route on M2 to M7, and clock wires on M5 to M7. M8 and M9 carry
-only the supply mesh. M1 and M2 follow the cell rails, M5 and M6 carry the
-platform's strap pattern, and M7 straps of 0.544 um at a 10.8 um pitch tie
-them to the mesh of 1.6 um straps at a 20 um pitch on M8 and M9.
+only the block's supply mesh, and the block's supply pins are its M9
+straps. The straps are listed below with the pitch of each rail. VDD and
+VSS straps alternate at half that pitch.
 
-The chip's bump array feeds each rail on the block's M9 at a 40 um pitch,
-on every other strap of that rail. The positions are listed below.
+=====  ===========  ===========  =========================================
+Layer  Width (um)   Pitch (um)   Direction and use
+=====  ===========  ===========  =========================================
+M1     0.018        row          horizontal, on the cell rails
+M2     0.018        row          horizontal, on the cell rails
+M5     0.12         5.4          vertical, platform pattern
+M6     0.288        5.4          horizontal, platform pattern
+M7     0.544        10.8         vertical, ties M6 to the mesh
+M8     1.8          8.0          horizontal mesh
+M9     1.8          8.0          vertical mesh and supply pins
+=====  ===========  ===========  =========================================
 
-=====  ===========================  ===========================
-Rail   Columns (x, um)              Rows (y, um)
-=====  ===========================  ===========================
-VDD    16.08 + 40k                  20 + 40k
-VSS    6.08 + 40k                   40 + 40k
-=====  ===========================  ===========================
+6.2 Bump array
+--------------
 
-Only bumps over the L are used. The pads of the outer columns, 16 um wide,
-reach past the block's west and east edges onto the chip's top metal.
+The chip's bump array feeds both rails on the block's M9, and must have the
+form below.
 
-6.2 IR drop and power
+=====================  ===================================================
+Property               Value
+=====================  ===================================================
+pad                    16 x 16 um on the chip's top metal
+pitch of each rail     40 um in x and in y
+VSS pads               at the centre of each square of four VDD pads
+pads used              those wholly on the die, none over an edge or in
+                       the notch
+pads per rail          26 to 39, depending on the offset
+=====================  ===================================================
+
+Because a rail's M9 pitch plus a strap's width is less than a pad's width,
+every pad lies over one or two whole M9 straps of its own rail wherever the
+array falls, and must connect to them. No other connection to the block's
+supply is needed.
+
+The block's place under the array is given by the offset (dx, dy) of one
+VDD pad from the die's origin, in the block's own coordinates, with
+0 <= dx, dy < 40 um. The array maps onto itself under both mirrors about a
+VDD pad, so the orientations R0, MX, MY and R180 give the same pads as R0
+at the same offset, and all four are allowed. Only the nominal offset
+(0, 0) is allowed for now. At the offset (15.1, 7.9) um the VDD drop at the
+east arm's south-east weight store exceeded the limit (r10), and other
+offsets wait for a stronger grid in that corner. ``make bumps`` with
+``BUMP_DX``, ``BUMP_DY`` and ``BUMP_ORIENT`` writes the feed points of any
+placement for the sign-off configuration.
+
+6.3 IR drop and power
 ---------------------
 
-The static IR-drop limit of 3% per rail is the block's own share, with the
-bumps taken as ideal sources. The package and the chip's own grid up to the
-bumps add their drop to it, and the chip must budget that separately. The
-analysis takes each 256x128 macro at 5 mW (all six active), each 256x32 at
-2 mW and the 64x256 at 4 mW. The figures of r08 are given below.
+The block's static drop from the pads to its cells is at most 3% of the
+supply per rail at the allowed placements. The analysis takes each 256x128
+macro at 5 mW (all six active), each 256x32 at 2 mW and the 64x256 at
+4 mW. The figures of r10 are given below, and are estimates.
 
-===================================  ====================  ==========
-Figure                               Value (estimate)      Limit
-===================================  ====================  ==========
-static IR drop, VDD                  2.57%                 3%
-static IR drop, VSS                  2.84%                 3%
-power on the workload                132.1 mW              -
-===================================  ====================  ==========
+============================  ==========  ==========
+Placement                     VDD         VSS
+============================  ==========  ==========
+nominal, (0, 0) um            1.56%       1.73%
+(32.1, 27.9) um               1.48%       2.50%
+(15.1, 7.9) um, not allowed   3.27%       1.49%
+============================  ==========  ==========
 
-Both rails peak at the east arm's south-east weight store, near
-(294.7, 22.3) um.
+The block's drop adds to the chip's own drop in the package, the bumps and
+the chip's top metal up to the pads. The chip's budget for a rail must
+therefore leave the block 3% of the supply, and hold the chip's own share
+to what remains of the chip's total static limit. A pad that straddles the
+block's edge was not counted, so the figures hold whether or not the chip
+connects it to the block.
+
+The block drew 132.1 mW on the sign-off workload in r08. This is an
+estimate, since the SRAMs' power rests on their typical view.
 
 7. Notch edges
 ==============
@@ -305,5 +341,4 @@ edge.
 
 The merger was checked with a keep-out of 2 um from both inner edges,
 across which every result pin was routed straight on its own layer without
-a violation (r12). The block's M9 straps east of x = 200 um end 1 um below
-the horizontal inner edge.
+a violation (r12).
