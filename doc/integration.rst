@@ -265,8 +265,8 @@ M2     0.018        row          horizontal, on the cell rails
 M5     0.12         5.4          vertical, platform pattern
 M6     0.288        5.4          horizontal, platform pattern
 M7     0.544        10.8         vertical, ties M6 to the mesh
-M8     1.8          8.0          horizontal mesh
-M9     1.8          8.0          vertical mesh and supply pins
+M8     1.8          7.0          horizontal mesh
+M9     1.8          7.0          vertical mesh and supply pins
 =====  ===========  ===========  =========================================
 
 6.2 Bump array
@@ -286,8 +286,8 @@ pads used              those wholly on the die, none over an edge or in
 pads per rail          26 to 39, depending on the offset
 =====================  ===================================================
 
-Because a rail's M9 pitch plus a strap's width is less than a pad's width,
-every pad lies over one or two whole M9 straps of its own rail wherever the
+Because twice a rail's M9 pitch plus a strap's width is less than a pad's
+width, every pad lies over two whole M9 straps of its own rail wherever the
 array falls, and must connect to them. No other connection to the block's
 supply is needed.
 

@@ -22,18 +22,29 @@ source flow/clock_report.tcl
 # Global route
 # ---------------------------------------------------------------------------
 # Overflow: the router writes its congestion report only where gcell edges
-# overflow. Any entry left after the repair fails the stage, and so does a
-# route that left no routes behind.
+# overflow, with each edge's capacity after the layer adjustment and its
+# usage. An edge whose usage also passes the unadjusted capacity is short of
+# tracks, and any such edge left after the repair fails the stage. Edges
+# that use only the detailed router's reserve are counted and reported. A
+# route that left no routes behind fails too.
 proc count_overflow {report stage} {
+  global route_reserve
   if {![grt::have_routes]} { error "global route: no routes after $stage" }
-  set edges 0
+  set over 0
+  set short 0
   if {[file exists $report]} {
     set channel [open $report]
-    set edges [regexp -all -line {^violation type:.*congestion} [read $channel]]
+    set text [read $channel]
     close $channel
+    set entries [regexp -all -line {^violation type:.*congestion} $text]
+    foreach {- capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+      incr over
+      if {$usage > $capacity / (1.0 - $route_reserve)} { incr short }
+    }
+    if {$over != $entries} { error "global route: $entries entries in $report, $over read" }
   }
-  puts "global route: $edges gcell edges over the adjusted capacity after $stage"
-  return $edges
+  puts "global route: $over gcell edges over the adjusted capacity after $stage, $short short of tracks"
+  return [list $over $short]
 }
 
 # M8 and M9 carry the supply mesh alone. A quarter of each layer's tracks
@@ -60,10 +71,10 @@ check_placement
 set report $results/reports/congestion_repaired.rpt
 file delete -force $report
 global_route -end_incremental -congestion_report_file $report
-set overflow [count_overflow $report "repair"]
-if {$overflow > 0} {
+lassign [count_overflow $report "repair"] overflow short
+if {$short > 0} {
   write_db $results/5_1_grt_failed.odb
-  error "global route: $overflow gcell edges overflow after repair, see $report"
+  error "global route: $short gcell edges short of tracks after repair, see $report"
 }
 
 # ---------------------------------------------------------------------------

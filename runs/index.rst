@@ -120,22 +120,54 @@ runs/signoff.csv holds the main figures of the last whole sign-off run
 3. RTL freeze
 =============
 
-The RTL is frozen at commit 32f3545; rtl/ last changed in 191c533. Later
+The RTL was frozen at commit 32f3545 (rtl/ last changed in 191c533). Later
 RTL changes need a reason from a report, a review or a failing test, and a
 record here. The frozen netlist and the outline that 53% starting
-utilization gives are listed below (r08).
+utilization gives are listed below (r08, r09, r13). The standard-cell area
+is the synthesized netlist's by the cells' Liberty area, which equals their
+LEF area; the earlier figure of 16,720.2 um^2 subtracted the macros' LEF
+outlines from a total that counts them at their smaller Liberty area, and
+was wrong. Utilization over the L counts the macros by their LEF outlines.
 
 =======================================  ==============================
 Quantity                                 Value
 =======================================  ==============================
-cells, synthesized                       118,764 (118,586 logic cells)
+standard cells, synthesized              118,764
 registers                                19,959
-standard-cell area, synthesized          16,720.2 um^2
-standard-cell area with scan flops       16,987.2 um^2
-macro area, 15 macros                    12,791.9 um^2
+standard-cell area, synthesized          16,987.2 um^2
+standard-cell area with scan flops       18,441.3 um^2
+macro area, 15 macros (LEF)              12,791.9 um^2
 die (bounding box)                       300.024 x 225.180 um
 die area of the bounding box             67,559.4 um^2
 notch (north-east corner)                100.008 x 112.590 um
 L area                                   56,299.5 um^2
 starting utilization over the L          52.9%
 =======================================  ==============================
+
+3.1 Changes after the freeze
+----------------------------
+
+A reading of the design after r08 found the faults below. Each is an entry
+of the design review (doc/design_review.rst), and its fix is the reason for
+an RTL change after the freeze. Each covering bench run was seen to fail on
+the frozen RTL and to pass on the changed one.
+
+=====  ===============  ===========================================  ==================
+Entry  Commits          Change                                       Covering run
+=====  ===============  ===========================================  ==================
+R15    a9f1f40          elaboration stops for any LANES but 2        elaboration of
+                                                                     LANES = 3 and 4
+R17    f0b1f86,         trk_ready, res_valid and reg_ack masked by   test=reset_edges
+       86c227d          their domain's synchronized reset
+R18    86c227d          port repeats an access caught by a core      test=read_reset
+                        reset; core waits for the request to fall
+R19    86c227d          port takes nothing while in reset            test=port_reset
+R20    86c227d          core acknowledges only a high request;       assertions in
+                        two assertions                               every RTL run
+R21    86c227d          STATUS bit 31 cleared only by a port reset   test=reset_order
+                        that meets no core reset
+=====  ===============  ===========================================  ==================
+
+The changed netlist (make unit-table on the synthesis of 71a4a87) holds
+118,926 standard cells and 19,961 registers in 16,986.1 um^2, 162 cells
+more and 1.1 um^2 less than the frozen one, so the outline stands at 52.9%.
