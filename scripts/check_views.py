@@ -159,6 +159,12 @@ def inside_l(rect, width, height, notch):
                 and max(x1, notch[0]) < x2 and max(y1, notch[1]) < y2)
 
 
+# The result pins end two tracks short of the notch, since the router takes
+# the notch for wide metal that wants 0.072 um of space.
+NOTCH_INSET_UM = 0.096
+PIN_LAYERS = ("M4", "M5")
+
+
 def pin_edge(rect, width, height, notch, grain=1e-6):
     x1, y1, x2, y2 = rect
     if abs(x1) < grain:
@@ -169,9 +175,9 @@ def pin_edge(rect, width, height, notch, grain=1e-6):
         return "east"
     if abs(y2 - height) < grain:
         return "north"
-    if abs(x2 - notch[0]) < grain and y1 >= notch[1] - grain:
+    if -NOTCH_INSET_UM - grain < x2 - notch[0] < grain and y1 >= notch[1] - grain:
         return "notch vertical"
-    if abs(y2 - notch[1]) < grain and x1 >= notch[0] - grain:
+    if -NOTCH_INSET_UM - grain < y2 - notch[1] < grain and x1 >= notch[0] - grain:
         return "notch horizontal"
     return "inside"
 
@@ -205,13 +211,17 @@ def check_abstract(verdicts, lef, interface):
     print(f"lef: SIZE {width:.3f} x {height:.3f} um, notch {notch_width:.3f} x {notch_height:.3f} um "
           f"at ({notch[0]:.3f}, {notch[1]:.3f})")
 
-    # Obstructions, cut to the L on every routing layer
+    # Obstructions, cut to the L on every routing layer, and on the result
+    # pins' layers to the L less a strip of the pins' inset along the notch
     for layer in ROUTING_LAYERS:
         rects = lef["obstructions"].get(layer, [])
         area = sum(rect_area(rect) for rect in rects)
         cut = all(inside_l(rect, width, height, notch) for rect in rects)
-        verdicts.check(rects and cut and abs(area - l_area) < 1e-3,
-                       f"lef: {layer} obstructions cover the L and leave the notch ({area:.1f} um2)")
+        inset = NOTCH_INSET_UM if layer in PIN_LAYERS else 0.0
+        expected = l_area - inset * (notch_width + notch_height) - inset * inset
+        verdicts.check(rects and cut and abs(area - expected) < 1e-3,
+                       f"lef: {layer} obstructions cover the L and leave the notch ({area:.1f} um2, "
+                       f"{expected:.1f} expected)")
     others = sorted(set(lef["obstructions"]) - set(ROUTING_LAYERS) - {"OVERLAP"})
     stray = [layer for layer in others
              if not all(inside_l(rect, width, height, notch) for rect in lef["obstructions"][layer])]
