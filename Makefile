@@ -125,7 +125,7 @@ $(BUILD)/6_final.gds: $(KEYS)/gds
 # Hand-off views
 # ---------------------------------------------------------------------------
 VIEWS         ?= build/views
-VIEWS_THREADS ?= $(PNR_THREADS)
+VIEWS_THREADS ?= 2
 VIEWS_ENV      = env VIEWS_DIR=$(VIEWS) VIEWS_THREADS=$(VIEWS_THREADS)
 VIEWS_LIBS    := $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib
 
