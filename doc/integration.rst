@@ -295,27 +295,28 @@ The block's place under the array is given by the offset (dx, dy) of one
 VDD pad from the die's origin, in the block's own coordinates, with
 0 <= dx, dy < 40 um. The array maps onto itself under both mirrors about a
 VDD pad, so the orientations R0, MX, MY and R180 give the same pads as R0
-at the same offset, and all four are allowed. Only the nominal offset
-(0, 0) is allowed for now. At the offset (15.1, 7.9) um the VDD drop at the
-east arm's south-east weight store exceeded the limit (r10), and other
-offsets wait for a stronger grid in that corner. ``make bumps`` with
-``BUMP_DX``, ``BUMP_DY`` and ``BUMP_ORIENT`` writes the feed points of any
-placement for the sign-off configuration.
+at the same offset. Every offset and all four orientations are allowed.
+``make bumps`` with ``BUMP_DX``, ``BUMP_DY`` and ``BUMP_ORIENT`` writes the
+feed points of any placement for the sign-off configuration.
 
 6.3 IR drop and power
 ---------------------
 
 The block's static drop from the pads to its cells is at most 3% of the
-supply per rail at the allowed placements. The analysis takes each 256x128
-macro at 5 mW (all six active), each 256x32 at 2 mW and the 64x256 at
-4 mW. The figures of r10 are given below, and are estimates.
+supply per rail at every placement. The analysis takes each 256x128 macro
+at 5 mW (all six active), each 256x32 at 2 mW and the 64x256 at 4 mW. The
+drop peaks at the east arm's south-east weight store, and is worst for a
+rail when its nearest pad column and lowest pad row lie as far from that
+corner as the array allows: offset (15.1, 7.9) um for VDD and
+(35.1, 27.9) um for VSS. The figures of the 7 um mesh are given below
+(r10, section 7), and are estimates. The whole sign-off run measures the
+nominal offset.
 
 ============================  ==========  ==========
 Placement                     VDD         VSS
 ============================  ==========  ==========
-nominal, (0, 0) um            1.56%       1.73%
-(32.1, 27.9) um               1.48%       2.50%
-(15.1, 7.9) um, not allowed   3.27%       1.49%
+(15.1, 7.9) um, VDD's worst   2.61%       1.31%
+(35.1, 27.9) um, VSS's worst  1.43%       2.15%
 ============================  ==========  ==========
 
 The block's drop adds to the chip's own drop in the package, the bumps and

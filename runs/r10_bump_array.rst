@@ -155,3 +155,34 @@ figure, and no run scanned the offsets finely: the worst offset rests on
 the reasoning of section 3 and on three measured cases. The sign-off's
 routing and DRC checks, and its whole run, are still to be made on the new
 grid.
+
+7. The 7 um mesh
+================
+
+The mesh of the trial above (M8 and M9 straps of 1.8 um at 7 um a rail)
+was then adopted in commit bceaae9. At 7 um, twice a rail's pitch plus a
+strap's width (15.8 um) is less than a pad's width, so every pad covers two
+whole straps of its rail at every offset, and the single-strap case of
+section 4 no longer arises. The worst offsets of section 3 were measured
+again on the trial's routed layout, whose grid equals the committed one,
+each with ``signoff run build/ir/CASE.toml --only ir -j 2``. Both passed.
+
+=========================  =========  ==========  ==========  ======
+Case (run)                 Offset     VDD         VSS         Pads
+                           (um)                               a rail
+=========================  =========  ==========  ==========  ======
+ir_g7_worst_vdd            15.1, 7.9  **2.61%**   1.31%       26, 29
+ir_g7_worst_vss            35.1,      1.43%       **2.15%**   29, 26
+                           27.9
+=========================  =========  ==========  ==========  ======
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 2586 s
+     drop/VDD: 2.6096 % (at most 3), 18.3 mV at u_wstore1.buffer0_m1.u_macro (294.7, 22.272)
+
+Every offset and all four orientations are now allowed. The worst offset
+still rests on the reasoning of section 3 and on these two cases, not on a
+scan, and the trial layout carried the RTL of 6efd427; the drop at the
+nominal offset on the closure layout is measured by its whole sign-off
+run. The figures are estimates, because the SRAM views are typical-only.
