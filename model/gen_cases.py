@@ -626,6 +626,59 @@ def check_far(events):
 
 
 # -----------------------------------------------------------------------------
+# Determinant test decided by one bit
+# -----------------------------------------------------------------------------
+
+def lone_track():
+    """A track of about 36 um in d0 and 1 mm in z0, at phi 66 degrees and
+    cot_theta 1/16. Its w11 of 1 is the smallest code that a fitted track
+    can have."""
+    phi = math.radians(66)
+    return raw_track(d0=0, z0=0, sin_phi=14968, cos_phi=6664, cot=128,
+                     w00=789, w01=0, w11=1, phi=q16(phi * 8192))
+
+
+def bit_length_event():
+    """One track and eight seeds, for the reset settings. In step 5 the
+    track's weight is 1 on candidate 0 and 368 on candidate 1. Candidate 0
+    has h = 16 (lh 5) and fails the determinant test by one bit, candidate
+    1 has ld 27 and passes it by one bit."""
+    seeds = [(42, 0, 0), (26, 0, 0)] + [(0, 0, 0)] * 6
+    return seeds, [lone_track()]
+
+
+def det_margins(seeds, tracks, settings):
+    """(ld, lh, margin) of each step-5 solve, where the determinant test
+    passes for a margin ld + sc + det_shift - lh - 24 above 0. None where
+    dn or h is not above 0."""
+    d = tm.fit_event_detail(seeds, tracks, settings)
+    out = []
+    for k in range(8):
+        sa, sb = step5_sums(d, k)
+        lengths = solver_lengths(sa, sb)
+        ld, lh = lengths["ld"], lengths["lh"]
+        if ld == 0 or lh == 0:
+            out.append(None)
+            continue
+        margin = ld + lengths["sc"] + settings["det_shift"] - lh - 24
+        assert (margin <= 0) == bool(d["solves"][5][k]["low_det"]), k
+        out.append((ld, lh, margin))
+    return out
+
+
+def check_bit_lengths(event):
+    """Raises AssertionError unless candidate 0 fails the determinant test
+    by one bit at an odd lh of 5 or less, and candidate 1 passes it by one
+    bit at an odd ld of 27 or less."""
+    margins = det_margins(*event, tm.default_settings())
+    ld, lh, margin = margins[0]
+    assert lh in (1, 3, 5) and margin == 0, margins[0]
+    ld, lh, margin = margins[1]
+    assert ld <= 27 and ld % 2 == 1 and margin == 1, margins[1]
+    return margins
+
+
+# -----------------------------------------------------------------------------
 # Packets held while the next event is solved
 # -----------------------------------------------------------------------------
 
@@ -726,10 +779,12 @@ def case_lengths():
     check_lengths(events)
     shaped = shaped_events()
     check_shaped(shaped)
+    bit = bit_length_event()
+    check_bit_lengths(bit)
     far = far_events()
     check_far(far)
-    return (stream_of(events + shaped + far, 0x0700), tm.default_settings(),
-            0, False)
+    return (stream_of(events + shaped + [bit] + far, 0x0700),
+            tm.default_settings(), 0, False)
 
 
 def case_meet():

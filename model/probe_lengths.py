@@ -135,30 +135,10 @@ def bench_events(cases_dir):
     return out
 
 
-def lone_track():
-    """A track of about 36 um in d0 and 1 mm in z0, at phi 66 degrees and
-    cot_theta 1/16. Its w11 of 1 is the smallest code that a fitted track
-    can have."""
-    phi = math.radians(66)
-    return gen_cases.raw_track(d0=0, z0=0, sin_phi=14968, cos_phi=6664,
-                               cot=128, w00=789, w01=0, w11=1,
-                               phi=gen_cases.q16(phi * 8192))
-
-
-def bit_length_event():
-    """One track and eight seeds. In step 5 at the reset settings, the
-    track's weight is 1 on candidate 0 and 368 on candidate 1. Candidate 0
-    has h = 16 (lh 5), and ld + sc + det_shift equals lh + 24, so low_det is
-    set by one bit. Candidate 1 has ld 27, and its determinant test passes
-    by one bit."""
-    seeds = [(42, 0, 0), (26, 0, 0)] + [(0, 0, 0)] * 6
-    return seeds, [lone_track()]
-
-
 def case_bit_lengths():
     """Case in the convention of the bench's case generator: beats,
     settings, generation and apply."""
-    seeds, tracks = bit_length_event()
+    seeds, tracks = gen_cases.bit_length_event()
     return (gen_cases.stream_of([(seeds, tracks)], 0x0900),
             tm.default_settings(), 0, False)
 
@@ -170,7 +150,7 @@ def seed_sweep_events(label, settings):
     out = []
     for x in range(0, 121):
         seeds = [(x, 0, 0)] + [(0, 0, 0)] * 7
-        out.append((label, seeds, [lone_track()], settings))
+        out.append((label, seeds, [gen_cases.lone_track()], settings))
     return out
 
 
@@ -215,7 +195,7 @@ def constructed_events():
     return (empty_event() + full_sum_events()
             + seed_sweep_events("sweep", reset)
             + seed_sweep_events("sweep_63", widest)
-            + [("case", *bit_length_event(), reset)])
+            + [("case", *gen_cases.bit_length_event(), reset)])
 
 
 # -----------------------------------------------------------------------------
@@ -341,7 +321,7 @@ def largest_reciprocal():
 
 def check_case():
     """Raises unless the case's step-5 solves are as its event says."""
-    seeds, tracks = bit_length_event()
+    seeds, tracks = gen_cases.bit_length_event()
     solves = traced_fit(seeds, tracks, tm.default_settings())
     zero, one = solves[40], solves[41]
     assert zero["h"] == 16 and zero["low_det"], zero

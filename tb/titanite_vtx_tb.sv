@@ -1508,10 +1508,12 @@ module titanite_vtx_tb;
   // weights and 2 to 40 tracks per candidate, so that the solver's shifts
   // and lengths take many values and final terms lie near the 24-bit limit.
   // Five more events hold tracks of narrow phi and cot_theta ranges, which
-  // give h of 0 with dn positive, and a cofactor shift below 12. The last
-  // event puts candidates 17000 u to 30000 u out along x, so that the new
-  // vertex x lies in the top bit below its 24-bit limit and must still
-  // pass the range check.
+  // give h of 0 with dn positive, and a cofactor shift below 12. A one-track
+  // event follows at the reset settings, where the step-5 determinant test
+  // fails by one bit at h = 16 on candidate 0 and passes by one bit at a
+  // 27-bit dn on candidate 1. The last event puts candidates 17000 u to
+  // 30000 u out along x, so that the new vertex x lies in the top bit below
+  // its 24-bit limit and must still pass the range check.
   task automatic send_lengths();
     vtx_case lengths = load_case("lengths");
     for (int e = 0; e < lengths.trk_head.size(); e++) begin
