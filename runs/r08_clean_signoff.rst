@@ -156,9 +156,15 @@ draw says. Commit 93c6cb5 then made three runs stricter, and the second
 draw caught 25 of 30, still one short of the bar. The first draw stayed at
 26 of 30 and 19 of 20, and the twelve runs take 2.9 s together. The table
 below gives each survivor of the second draw, with the run that now
-catches it or the reason that no port shows it. Bit-length mutants 22 and
-23 change the result only at lengths of 27 bits or less, and the smallest
-length that a solve reaches is 35 bits.
+catches it or the reason that no port shows it.
+
+Bit-length mutants 22 and 23 were first listed as unobservable, because
+they change the result only at lengths of 27 bits or less and no solve was
+thought to reach less than 35 bits. That reason was wrong. Record r08a
+found solves with dn of 13 bits and h of 5 bits, and a one-track event at
+the reset settings whose step-5 status shows each mutant at the result
+link. The lengths case now holds that event, and record r14 gives the
+catch. The rows below say so in place of the old reason.
 
 =====  ====================================  ====================================
 Draw   Mutant                                Now
@@ -179,8 +185,13 @@ Draw   Mutant                                Now
 20     lane.sv:96, core reset stuck at 0     unobservable with a reset of 3
        for lane 1's sequencer                cycles or more: the sequencer ends
                                              its own run within 4 cycles
-22     solver.sv:38, bit-length function     unobservable, as above
-23     solver.sv:38, bit-length function     unobservable, as above
+22     solver.sv:38, bit-length function     caught by test=directed, whose
+       of len_dn                             lengths case holds the one-track
+                                             event of r08a (r14); the earlier
+                                             reason, "unobservable, as above",
+                                             was wrong
+23     solver.sv:38, bit-length function     as for 22
+       of len_h
 26     solver.sv:530, check_t[8] stuck at 0  caught by test=lengths, whose last
                                              event puts a vertex x one bit
                                              below its limit
