@@ -123,7 +123,7 @@ def bench_events(cases_dir):
     out = []
     for name in names:
         words = gen_cases.read_hex(os.path.join(cases_dir, name + ".cfg.hex"))
-        if len(words) != 18:
+        if len(words) != 19:
             raise RuntimeError("%s.cfg.hex holds %d words" % (name, len(words)))
         settings = {"beta": words[3:9], "cut": words[9:15],
                     "wsum_min": words[15], "det_shift": words[16]}
