@@ -236,6 +236,8 @@ module titanite_vtx_tb;
   bit      core_reg_counting  = 1'b0;
   int      core_fall_reg_edge = 0;
   bit      core_blocks_ack    = 1'b0;
+  bit      core_rise_counting = 1'b0;
+  int      core_rise_reg_edge = 0;
 
   bit      port_counting      = 1'b0;
   int      port_fall_edge     = 0;
@@ -254,6 +256,12 @@ module titanite_vtx_tb;
       core_reg_counting  = 1'b1;
       core_fall_reg_edge = 0;
       core_resets++;
+    end
+
+  always @(posedge rst_n)
+    if (core_resets > 0) begin
+      core_rise_counting = 1'b1;
+      core_rise_reg_edge = 0;
     end
 
   always @(negedge reg_rst_n)
@@ -477,6 +485,19 @@ module titanite_vtx_tb;
     if (reg_ack === 1'b1) begin
       ack_time      = $realtime;
       ack_core_edge = core_fall_reg_edge;
+    end
+
+    // Once the port has seen a core reset, at edge 2 after rst_n falls, no
+    // request reaches the core before reg_clk edge 4 after rst_n rises. The
+    // acknowledge then passes two synchronizer registers and the reg_ack
+    // register, so none is seen before edge 8 after the rise.
+    if (core_rise_counting) begin
+      core_rise_reg_edge++;
+      if (!rst_n) core_rise_counting = 1'b0;
+      else if (core_rise_reg_edge >= 8) core_rise_counting = 1'b0;
+      else if (core_fall_reg_edge >= 2 && reg_ack === 1'b1)
+        fail($sformatf("reg_ack at reg_clk edge %0d after rst_n rises, before the port can raise a request again",
+                       core_rise_reg_edge));
     end
 
     // one acknowledge for each access
