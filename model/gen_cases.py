@@ -671,6 +671,7 @@ def check_bit_lengths(event):
     by one bit at an odd lh of 5 or less, and candidate 1 passes it by one
     bit at an odd ld of 27 or less."""
     margins = det_margins(*event, tm.default_settings())
+    assert None not in margins[0:2], margins
     ld, lh, margin = margins[0]
     assert lh in (1, 3, 5) and margin == 0, margins[0]
     ld, lh, margin = margins[1]

@@ -614,6 +614,23 @@ def test_lengths_check_fails_without_scaling():
     raise AssertionError("check_lengths passed unscaled events")
 
 
+def test_bit_length_event():
+    margins = gen_cases.check_bit_lengths(gen_cases.bit_length_event())
+    assert margins[0][1] == 5 and margins[1][0] == 27
+
+
+def test_bit_length_check_fails_off_the_edge():
+    # seed 0 moved by 1 u and by 2 u leaves the determinant test of
+    # candidate 0 away from its one-bit edge
+    seeds, tracks = gen_cases.bit_length_event()
+    for x in (41, 44):
+        try:
+            gen_cases.check_bit_lengths(([(x, 0, 0)] + seeds[1:], tracks))
+        except AssertionError:
+            continue
+        raise AssertionError("check_bit_lengths passed seed 0 at x = %d" % x)
+
+
 def test_meet_case_content():
     beats = gen_cases.read_beats(
         os.path.join(gen_cases.CASES_DIR, "meet.trk.hex"))
