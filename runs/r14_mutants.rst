@@ -46,8 +46,13 @@ At the reset settings its step-5 determinant test fails by one bit at
 h = 16 on candidate 0 and passes by one bit at a 27-bit dn on candidate 1,
 so a bit length that is one short changes the status at the result link.
 The case generator now holds the event and checks both margins before it
-writes the case. The model tests pass (40 of 40) and test=directed, which
-ends with the lengths case, passes in 0.7 s.
+writes the case, and two model tests show the check passing the event and
+failing it with seed 0 moved by 1 u and 2 u (commit ec45426). The model
+tests pass (42 of 42) and test=directed, which ends with the lengths case,
+passes in 0.7 s. The length probe (``python3 model/probe_lengths.py``),
+which had stopped on the 19-word settings files and now reads them
+(commit 263e927), counts one step-5 solve of the lengths case in which
+each of mutants 22 and 23 changes low_det.
 
 The register port rules of the bench gained a bound on the acknowledge
 after a core reset (commit 0756658). Once the port has seen the reset, at
