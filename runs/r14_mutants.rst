@@ -148,13 +148,11 @@ Draw   Mutant                               Catch or reason
 101    sched.sv:370, gate_tail[2] stuck     reason of r08 (section 5): the lane
        at 1 (control)                       gates stay open longer, power only
 108    rst_sync.sv:19, chain[0] of the      caught by test=core_reset,
-                                            reset_edges, read_reset and
-                                            reset_order: the port sees the core
+       port's core-reset synchronizer       reset_edges, read_reset and
+       stuck at 1 (control)                 reset_order: the port sees the core
                                             reset end one reg_clk edge early,
                                             and acknowledges at edge 7 after
-                                            the rise
-       port's core-reset synchronizer
-       stuck at 1 (control)
+                                            the rise (section 2)
 =====  ===================================  ======================================
 
 Mutant 22 changes final_mag only where bit 16 is the highest set bit of
@@ -163,9 +161,8 @@ and rq lies between 2^23 and 2^24 - 1 for every normalized dn (all 2^23
 values, evaluated with the model's reciprocal). The range checks judge
 final_mag only in the cycles that hold these products. A product is
 therefore 0, where the range check is off, or has its highest bit at 22 or
-above. The
-reason rests on the model's reciprocal being that of the RTL, which every
-bench run compares through the results.
+above. The reason rests on the model's reciprocal being that of the RTL,
+which every bench run compares through the results.
 
 Mutant 18 changes final_mag where bit 28 is the highest set bit, and flips
 the range check only where the limit of that product is 29 and no other
