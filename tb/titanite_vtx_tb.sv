@@ -236,6 +236,8 @@ module titanite_vtx_tb;
   bit      core_reg_counting  = 1'b0;
   int      core_fall_reg_edge = 0;
   bit      core_blocks_ack    = 1'b0;
+  bit      core_rise_counting = 1'b0;
+  int      core_rise_reg_edge = 0;
 
   bit      port_counting      = 1'b0;
   int      port_fall_edge     = 0;
@@ -254,6 +256,12 @@ module titanite_vtx_tb;
       core_reg_counting  = 1'b1;
       core_fall_reg_edge = 0;
       core_resets++;
+    end
+
+  always @(posedge rst_n)
+    if (core_resets > 0) begin
+      core_rise_counting = 1'b1;
+      core_rise_reg_edge = 0;
     end
 
   always @(negedge reg_rst_n)
@@ -477,6 +485,19 @@ module titanite_vtx_tb;
     if (reg_ack === 1'b1) begin
       ack_time      = $realtime;
       ack_core_edge = core_fall_reg_edge;
+    end
+
+    // Once the port has seen a core reset, at edge 2 after rst_n falls, no
+    // request reaches the core before reg_clk edge 4 after rst_n rises. The
+    // acknowledge then passes two synchronizer registers and the reg_ack
+    // register, so none is seen before edge 8 after the rise.
+    if (core_rise_counting) begin
+      core_rise_reg_edge++;
+      if (!rst_n) core_rise_counting = 1'b0;
+      else if (core_rise_reg_edge >= 8) core_rise_counting = 1'b0;
+      else if (core_fall_reg_edge >= 2 && reg_ack === 1'b1)
+        fail($sformatf("reg_ack at reg_clk edge %0d after rst_n rises, before the port can raise a request again",
+                       core_rise_reg_edge));
     end
 
     // one acknowledge for each access
@@ -1508,10 +1529,12 @@ module titanite_vtx_tb;
   // weights and 2 to 40 tracks per candidate, so that the solver's shifts
   // and lengths take many values and final terms lie near the 24-bit limit.
   // Five more events hold tracks of narrow phi and cot_theta ranges, which
-  // give h of 0 with dn positive, and a cofactor shift below 12. The last
-  // event puts candidates 17000 u to 30000 u out along x, so that the new
-  // vertex x lies in the top bit below its 24-bit limit and must still
-  // pass the range check.
+  // give h of 0 with dn positive, and a cofactor shift below 12. A one-track
+  // event follows at the reset settings, where the step-5 determinant test
+  // fails by one bit at h = 16 on candidate 0 and passes by one bit at a
+  // 27-bit dn on candidate 1. The last event puts candidates 17000 u to
+  // 30000 u out along x, so that the new vertex x lies in the top bit below
+  // its 24-bit limit and must still pass the range check.
   task automatic send_lengths();
     vtx_case lengths = load_case("lengths");
     for (int e = 0; e < lengths.trk_head.size(); e++) begin
