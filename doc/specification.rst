@@ -702,12 +702,14 @@ orientation, with 5 mW for each 256x128 macro (all six taken as active),
 
 All flops and the 15 macros are on clk, which enters on the south edge. One
 tree balances the flops and the macros' clock pins together. The macros'
-clock pins are targeted 30 ps ahead of the register mean. The earlier edge
+clock pins are targeted 20 ps ahead of the register mean. The earlier edge
 eases hold into the macros' inputs, which need 50 ps of hold. It takes the
 same time from hold on the read data into the lane registers, which the
 macros' clock-to-output delay of about 200 ps covers. The skew limit is
 80 ps and the insertion-delay limit 350 ps, both with the macro pins
-included. Clock wires use the low-resistance layers from M5 up.
+included, so the macros' lead counts as skew. The lead was 30 ps up to
+r08; with the flops spread over 59 ps at SS after the RTL changes, 30 ps
+gave 82.4 ps of skew, and 20 ps is what the limit leaves. Clock wires use the low-resistance layers from M5 up.
 
 Each lane is clocked through one clock gate whose test enable is scan_en.
 The gate is open from the event start to the end of the sixth hand-over and

@@ -100,6 +100,51 @@ not produce the figure.
      - 26 tracks (reserve)
      - 0
      - 20,014.1
+   * - r08a_bit_length_bound
+     - fb827ea
+     - model probe of bit lengths
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r09_floorplan_routing
+     - a0bc756
+     - GDS (flow report)
+     - +23.4
+     - 0
+     - +9.0
+     - 0 edges
+     - 0 (flow router)
+     - 20,240.4
+   * - r10_bump_array
+     - 3e0bb9b
+     - IR drop at bump offsets
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r11_checks
+     - 922d218
+     - clock targets, scan, repair stage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r12_views
+     - f514fff
+     - views checked in a stub top
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - r13_unit_size
      - 5d03340
      - cells by unit, frozen netlist
@@ -109,6 +154,15 @@ not produce the figure.
      - -
      - -
      - 16,987.2 (synthesis)
+   * - r14_mutants
+     - 24e4b3f
+     - mutant draws 1 and 2
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 2. Recorded figures
 ===================
