@@ -336,9 +336,12 @@ The notch holds no cells, no wires and no grid of the block, and the
 output merger meets the block only along the notch's two inner edges. It
 faces the M4 result pins on the vertical edge (x = 200.016 um), the M5
 result pins on the horizontal edge (y = 112.590 um), and the block's
-obstructions on every layer up to both edges. Each pin reaches 0.24 um
-into the block and must be reached on its own layer, straight across the
-edge.
+obstructions on every layer up to both edges. Each pin ends 0.096 um (two
+tracks) short of the edge and is 0.24 um long, and must be reached on its
+own layer, straight across the edge. On M4 and M5 the abstract's
+obstruction ends where the pins end, so a wire from the notch reaches
+them. The block's own router kept every wire 0.072 um or more from the
+notch edge.
 
 The merger was checked with a keep-out of 2 um from both inner edges,
 across which every result pin was routed straight on its own layer without
