@@ -14,7 +14,8 @@ against the requirements before design work, in passes that each took one
 kind of fault: ordinary operation, limits and mode changes, and budgets. A
 second reading of the plan added cases S1 to S3. A reading of the RTL after
 its freeze at commit 32f3545 added R17 to R22, and each of them is the
-reason for an RTL change after the freeze. Each finding below gives
+reason for an RTL change after the freeze. The same reading of the bench,
+the layout and the project's checks added R23 to R30. Each finding below gives
 the failing case, its severity, the fix taken into the specification, and
 the test or run that covers it. The bench runs are named by their plusargs.
 
@@ -228,3 +229,64 @@ The findings and their fixes are listed in the following table.
      - Rows for each case, as the RTL behaves. An unaligned address acts as
        an unlisted one.
      - bench runs test=enable_clear, test=port_reset and test=registers
+   * - R23
+     - The framing run accepts DROPPED_BEATS from 9 to 14, where the model
+       gives exactly 14.
+     - minor
+     - The case files carry the model's count, compared exactly.
+     - bench run test=framing
+   * - R24
+     - The floorplan derives the outline from the netlist's area on every
+       run, so the frozen outline can drift.
+     - minor
+     - Die and notch are constants; the floorplan stops when the netlist
+       leaves 53% utilization by more than a point.
+     - make check-outline-bad (r09)
+   * - R25
+     - The flow's router ends with 138 markers at the result pins and
+       between abutting track-store macros, and global route with 26 edges
+       over the adjusted capacity, while the figures quoted are the
+       sign-off's.
+     - minor
+     - Result pins two tracks short of the notch, track-store pairs 2 um
+       apart; detailed route fails on any marker and global route on any
+       edge short of tracks.
+     - layout stages (r09, r15), with the flow's counts beside the
+       sign-off's
+   * - R26
+     - The IR drop passes only with bump columns chosen to suit this
+       block's straps, while the chip's array reaches four copies at
+       different offsets and mirrored.
+     - serious
+     - A regular 40 um array with pads inside the die, a 7 um mesh on M8
+       and M9, sources written by make bumps.
+     - IR runs at the worst offset of each rail (r10); sign-off ir at the
+       nominal offset (r15)
+   * - R27
+     - Nothing measures where the units land against the floorplan's
+       regions.
+     - minor
+     - make check-floorplan holds each unit to its region; units that stray
+       are listed open with their cause.
+     - make check-floorplan, check-floorplan-bad (r09); seven units open
+   * - R28
+     - The clock targets take sinks by master name, which leaves out the
+       reset synchronizers and the lockup latch.
+     - minor
+     - Every register and macro clock pin, found from the clock ports; an
+       unclassified sink fails.
+     - make targets, targets-bad-sink (r11)
+   * - R29
+     - The scan flush runs on the placed netlist, before the tree and the
+       repairs.
+     - minor
+     - The flush runs on the final netlist in make signoff; a netlist with
+       one chain cut fails it.
+     - make scan-shift, scan-shift-cut (r11)
+   * - R30
+     - The routed-database repair stage reroutes without destroying the
+       changed nets' wires and has never run its repair branch.
+     - minor
+     - The stage destroys the wires of every changed net; a forced hold
+       miss is repaired.
+     - make repair-forced (r11)
