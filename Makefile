@@ -21,7 +21,7 @@ FLOW_SDC := constraints/flow.sdc $(SDC)
 FLOW     := flow/config.tcl flow/libraries.tcl flow/report.tcl
 CLOSURE  := flow/config.tcl flow/closure.tcl flow/corners.tcl flow/report.tcl flow/clock_report.tcl
 
-.PHONY: all synth floorplan place cts grt route eco final gds views signoff bumps bumps-bad pictures early-def ci-flow \
+.PHONY: all synth floorplan place cts grt route eco final gds views signoff release bumps bumps-bad pictures early-def ci-flow \
   check-floorplan check-floorplan-bad check-outline-bad clean FORCE
 all: gds
 
@@ -199,6 +199,12 @@ signoff:
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	cat $(BUILD)/logs/signoff.time; \
 	exit $$status
+
+# A release run: the same, with the release bars and the figures compared
+# with runs/signoff.csv, which an earlier run must have recorded, since the
+# sign-off command records and releases only in runs of their own.
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # A layout stage: its log, wall time and peak memory.
 define run_stage
