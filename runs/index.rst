@@ -163,12 +163,21 @@ not produce the figure.
      - -
      - -
      - -
+   * - r15_closure_signoff
+     - 1d1e764
+     - whole sign-off, PASS
+     - +97.0
+     - 0
+     - +10.7
+     - 1 edge (reserve)
+     - 0
+     - 20,153.3
 
 2. Recorded figures
 ===================
 
 runs/signoff.csv holds the main figures of the last whole sign-off run
-(r08). The sign-off command writes it when ``make signoff`` runs it with
+(r15). The sign-off command writes it when ``make signoff`` runs it with
 ``--record``, and later runs compare their figures with it.
 
 3. RTL freeze

@@ -9,26 +9,37 @@ with 15 SRAM macros on an L-shaped outline of 300.0 x 225.2 um.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed design of run r08 (commit 32f3545), with its
+The picture shows the routed design of run r15 (commit 1d1e764), with its
 signal and clock wires on M2 to M7: the track store along the south edge,
 each lane's weight store against its arm's outer edge, the vertex-state
 macro in the north arm, and the notch left to the output merger.
 doc/images/placed.png shows the same design placed. Both are drawn by
 `make pictures`.
 
-**The current commit is not signed off.** The last signed-off commit is
-32f3545: a whole sign-off run from a clean checkout of it (`make signoff`,
-record r08) ended SIGNOFF PASS, with 28 checks passed and frozen, antenna,
-rebuilt, levels, faults and record not applicable, and the project's own
-checks passed in the same run. Later commits change the RTL, the flow and
-the checks for faults that r08 did not show (runs/, section 3); until a
-whole run on them passes, the figures below are those of r08.
+**Closure run r15 (commit 1d1e764): SIGNOFF PASS.** A whole sign-off run from a
+fresh clone of commit 1d1e764 with an empty build folder (`make signoff`,
+whose sign-off step was run by hand in the same clone with `--record` after
+the target had asked for `--record` and `--release` together, which the
+command refuses; record r15) ended SIGNOFF PASS, with 29 checks passed and frozen, antenna,
+levels, faults and record not applicable. The project's own checks (scan flush on the
+final netlist with its cut-chain and swapped-flop failures, four-state
+reset check, clock targets, views built and checked in a stub top, the
+floorplan check with its failing inputs) passed in the same clone. Later
+commits change only documents, run records and the `make release` target.
+
+**Release 1.0 is not signed off yet.** The sign-off command records figures
+and judges a release only in runs of their own, so the release run
+(`make release`, with `--release`) must follow the recording run on the same
+commit, and it did not fit after r15. It is the next run to make.
 
 ## RTL freeze
 
-The RTL is frozen at commit 32f3545 with the outline below (runs/, section
-3). Later RTL changes need a reason from a report, a review or a failing
-test. The die's width, height and area are sign-off goals.
+The RTL was frozen at commit 32f3545 with the outline below (runs/, section
+3). The faults found after r08 changed it for review entries R15 and R17 to
+R21 (runs/, section 3.1); the changed netlist holds 118,926 cells in
+16,986.1 um^2, so the outline stands. Later RTL changes need a reason from a
+report, a review or a failing test. The die's width and height are goals of
+the project's configuration, and its area a goal of the locked limits.
 
 | Quantity | Value |
 |---|---|
@@ -42,43 +53,64 @@ test. The die's width, height and area are sign-off goals.
 
 ## Targets and results
 
-Each figure names the run or record that made it. Figures of r08 come from
-the whole sign-off run on commit 32f3545 and the project's own checks in the
-same run. Figures that rest on the typical-only SRAM views are estimates.
+Each figure names the run or record that made it. Figures of r15 come from
+the whole sign-off run on commit 1d1e764 and the project's own checks in
+the same clone. Figures that rest on the typical-only SRAM views are
+estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Event interval, 256 tracks | 7,500 cycles at most | 6,987 cycles | sign-off bench, r08 |
-| Step turnaround | 224 cycles at most | 110 cycles | sign-off bench, r08 |
-| Vertices and weights against the model | bit-exact | 12 of 12 bench runs pass, also on both netlists | sign-off bench and gatesim, r08 |
-| Setup at SS, func, extracted | 0 or better | +39.5 ps (estimate) | sign-off slack, r08 |
-| Hold at FF and SS, func, extracted | 0 or better | +11.4 ps FF, +31.4 ps SS (estimate) | sign-off slack, r08 |
-| Setup and hold in shift mode | 0 or better | +4,384 ps setup SS, +11.4 ps hold FF (estimate) | sign-off slack, r08 |
-| Skew, flops and SRAM clock pins | 80 ps at most | 76.1 ps SS, 50.8 ps FF (estimate) | make targets, r08 |
-| Insertion delay with SRAM pins | 350 ps at most | 285.0 ps SS, 175.9 ps FF (estimate) | make targets, r08 |
-| Hold buffers | under 10% of cell area | 3.29% | make targets, r08 |
-| SLVT share | 25% of cells at most | 6.30% | make targets, r08 |
-| Static IR drop | 3% per rail | 2.57% VDD, 2.84% VSS (estimate) | sign-off ir, r08 |
-| DRC and LVS | clean | clean | sign-off drc, lvs, r08 |
-| Router markers | none | 0 | sign-off routing, r08 |
-| Power on the workload | - | 132.1 mW (estimate) | sign-off power, r08 |
-| Starting utilization over the L | 53% | 52.9% | floorplan, r08 |
-| Cell count | about 50,000 (estimate) | 118,764 synthesized, 136,427 placed | sign-off size, placement, r08 |
-| Final netlist against the synthesized one | proved equal | equal | sign-off equiv, r08 |
-| Placed netlist against the RTL | proved equal | equal, 86 s | equivalence check, r04 |
-| Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | sign-off mutants, r08 |
-| Line and branch coverage | 90% | 98.7% lines, 96.8% branches | sign-off coverage, r08 |
-| Scan chains flushed | every chain | 8 chains, 61,416 bits, 0 errors | make own-checks, r08 |
-| Control outputs known after reset | every one | none unknown | make own-checks, r08 |
+| Event interval, 256 tracks | 7,500 cycles at most | 6,987 cycles | sign-off bench, r15 |
+| Step turnaround | 224 cycles at most | 110 cycles | sign-off bench, r15 |
+| Vertices and weights against the model | bit-exact | 12 of 12 bench runs pass, also on both netlists (24 of 24) | sign-off bench and gatesim, r15 |
+| Setup at SS, func, extracted | 0 or better | +97.0 ps (estimate) | sign-off slack, r15 |
+| Hold, func and shift, extracted | 0 or better | +10.7 FF, +28.7 SS ps (estimate) | sign-off slack, r15 |
+| Skew, flops and SRAM clock pins | 80 ps at most | 64.7 ps SS, 47.5 ps FF (estimate) | make targets, r15 |
+| Insertion delay with SRAM pins | 350 ps at most | 307.0 ps SS, 182.4 ps FF (estimate) | make targets, r15 |
+| Hold buffers | under 10% of cell area | 3.62% | make targets, r15 |
+| SLVT share | 25% of cells at most | 9.93% | make targets, r15 |
+| Static IR drop, nominal bump offset | 3% per rail | 1.38% VDD, 1.75% VSS (estimate) | sign-off ir, r15 |
+| Static IR drop, worst bump offset | 3% per rail | 2.61% VDD, 2.15% VSS (estimate) | sign-off ir on a copy, r10 |
+| DRC and LVS | clean | clean; a second DRC draw also clean | sign-off drc, lvs, r15 |
+| Router markers | none | 0 (sign-off check), 0 (flow's router) | sign-off routing and flow, r15 |
+| Global route | no edge short of tracks | 0 short; 1 edge over the adjusted capacity, in the reserve | flow, r15 |
+| Power on the workload | - | 132.5 mW (estimate) | sign-off power, r15 |
+| Starting utilization over the L | 53% | 52.9% | floorplan, r15 |
+| Units in their floorplan regions | every unit | 2 of 9; 7 listed open | make check-floorplan, r09, r15 |
+| Cell count | about 50,000 (estimate) | 118,926 synthesized, 137,769 placed | sign-off size, placement, r15 |
+| Final netlist against the synthesized one | proved equal | equal | sign-off equiv, r15 |
+| Placed netlist against the RTL | proved equal | equal | equivalence check in make ci |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | sign-off mutants, r15 |
+| Line and branch coverage | 90% | 98.9% lines, 97.2% branches | sign-off coverage, r15 |
+| Scan chains flushed on the final netlist | every chain | 8 chains, 61,416 bits, 0 errors | make own-checks, r15 |
+| Control outputs known after reset | every one | none unknown | make own-checks, r15 |
 
-Five mutants survive, and r08 lists them with their effect. Two change the
-solver's bit length only at values that the reciprocal never reaches, two
-keep a lane clock gate open (power only), and one writes a track-store row
-past an event's last track that is never read. No bench run catches them
-yet. A second draw of the mutant check (`--seed 2`, after r08) caught only
-22 of 30, below the bar of 26. Three runs were then made stricter, and that
-draw now catches 25 of 30, one short of the bar. r08 lists the survivors
-and why none of the other six shows at the ports. This miss stands open.
+No sign-off mode times scan_en itself or the capture cycle. Shift mode
+holds scan_en at 1 and mission mode holds it at 0, so the enable's own paths
+to the flops and a capture clocked in test mode are unchecked, and the
+scan-shift simulation, on zero-delay cell models, checks only the chains'
+connections and polarities. The flow's own report, which leaves scan_en
+free, showed its paths to the register port's flops 3 ps past the
+one-period bound on an earlier layout of the closure, and met on the
+final one (r15).
+
+Seven of the nine units land outside their regions of the specification's
+floorplan (section 10.2). Fences that held the lanes in their arms left
+global routing far over capacity with this macro plan (r09); the floorplan
+check lists them as open, and fails when one comes into place or another
+strays.
+
+Both mutant draws pass on the changed RTL and bench (r14): the default draw
+catches 26 of 30 and 18 of 20, the second (`--seed 2`) 27 of 30 and 18 of
+20, after a one-track event at the reset settings caught its bit-length
+mutants 22 and 23, whose earlier reason in r08 was wrong (r08a). Of the
+default draw's survivors, mutant 18 (a bit of the solver's final-product
+length) stays open: no bench, constructed or random event reached the
+length at which it shows, and no proof shows that none can. The reasons for
+the other survivors (two power-only clock-gate mutants, an unread
+track-store row, and in the second draw a sequence number that always reads
+back the same, a reset held three cycles, and two result-header flags) were
+kept from r08 and not examined again on the changed RTL; r14 lists each.
 
 The cell count is 2.4 times the planned estimate of about 50,000. The two
 lanes, which the event rate needs, hold 55,731 of the 118,764 cells. Part of
@@ -101,7 +133,7 @@ regenerates after synthesis.
 | `model/` | bit-exact reference model, case generator and float64 comparison |
 | `tests/` | generated cases (`tests/cases`) and unit tests of the datapath |
 | `constraints/` | SDC of the func and shift modes |
-| `flow/` | layout stages from floorplan to GDS, the ECO stage and the views |
+| `flow/` | layout stages from floorplan to GDS, the routed-database repair stage and the views |
 | `tools/` | the tool layer: synthesis script, make includes, equivalence scripts, versions (see its README, "Titanite-VTX tools") |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `scripts/` | the project's own checks |
@@ -121,6 +153,7 @@ and the early sign-off run on the placed DEF.
 | `make synth` | synthesized netlist in `build/flow/1_synth.v` |
 | `make place` | floorplan, scan, global and detailed placement |
 | `make signoff` | every stage to GDS from a clean build, the project's own checks and the whole sign-off run, which writes `runs/signoff.csv` |
+| `make release` | the same whole run with the release bars, after a recording run of the same commit |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/views` |
 | `make pictures` | the placed and routed layout pictures in `doc/images` |
 | `make unit-table` | cells, registers, buffers, inverters and area of the synthesized netlist by unit |
