@@ -23,7 +23,8 @@ default flags:
 
    signoff run signoff/titanite_vtx.toml -j 4 --record --out build/signoff/full
 
-It took 2 h 43 min (9,789 s) and wrote runs/signoff.csv. The release run (``make
+It took 2 h 44 min (9,822 s), held 15.6 GB at its peak, and wrote
+runs/signoff.csv. The release run (``make
 release``) is still to be made on this record. The layout of the clone was
 bit-identical (DEF) to the one built before in the working tree, on which
 one more DRC draw (``--seed 2``, 143 windows) passed in 6,052 s.
