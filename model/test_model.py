@@ -16,6 +16,7 @@ sys.path.insert(0, HERE)
 import titanite_model as tm  # noqa: E402
 import gen_cases  # noqa: E402
 import float_fit  # noqa: E402
+import check_final_mag  # noqa: E402
 
 
 # -----------------------------------------------------------------------------
@@ -681,3 +682,29 @@ def test_workload_close_to_float():
     _, distances, weight_diff = float_fit.table(
         events, tm.default_settings(), True)
     assert max(distances) < 0.5 and weight_diff < 0.02
+
+
+# -----------------------------------------------------------------------------
+# Final-product lengths
+# -----------------------------------------------------------------------------
+
+def test_hidden_product_edges():
+    # 2^28 + 2 has a stuck length of 2
+    assert check_final_mag.hidden((1 << 28) + 2, 3)
+    assert not check_final_mag.hidden((1 << 28) + 2, 2)
+    assert check_final_mag.hidden(-(1 << 28) - 3, 3)
+    assert not check_final_mag.hidden((1 << 29) + 2, 3)
+    assert check_final_mag.hidden_factors(9) == [-18, 18]
+
+
+def test_cofactor_search_finds_a_known_matrix():
+    # a = [[2 1 0] [1 2 0] [0 0 1]], det 3
+    k = check_final_mag.adjugate((2, 1, 0, 2, 0, 1))
+    assert k == (2, -1, 0, 2, 0, 3)
+    assert k in check_final_mag.cofactor_matrices(3, [2, -1, 3])
+    assert k not in check_final_mag.cofactor_matrices(4, [2, -1, 3])
+
+
+def test_solver_rq_matches_model_on_a_sample():
+    dnn = np.arange(1 << 23, 1 << 24, 4099, dtype=np.int64)
+    assert (check_final_mag.solver_rq(dnn) == check_final_mag.model_rq(dnn)).all()
