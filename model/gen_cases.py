@@ -870,6 +870,16 @@ def case_framing():
     # good event
     s, t, _ = physics_event(rng, 4, n_vtx=2)
     beats += tm.event_beats(0x0609, s, t)
+
+    # N = 256, cut after the first beat of its last track: short, 255
+    # tracks. The receiver's track count then wraps to row 0, where the end
+    # marker must write nothing.
+    s, t, _ = physics_event(rng, 256, n_vtx=4)
+    beats += tm.event_beats(0x060A, s, t)[0:5 + 2 * 255 + 1]
+
+    # good event
+    s, t, _ = physics_event(rng, 4, n_vtx=2)
+    beats += tm.event_beats(0x060B, s, t)
     return beats, tm.default_settings(), 0, False
 
 

@@ -564,11 +564,12 @@ def test_framing_case_content():
     assert got == [(0x0601, 5, False, True), (0x0603, 3, True, True),
                    (0x0604, 4, False, False), (0x0605, 5, False, True),
                    (0x0607, 0, True, True), (0x0608, 0, True, False),
-                   (0x0609, 4, False, True)]
-    assert len(discarded) == 14
+                   (0x0609, 4, False, True), (0x060A, 255, True, False),
+                   (0x060B, 4, False, True)]
+    assert len(discarded) == 15
     cfg = gen_cases.read_hex(
         os.path.join(gen_cases.CASES_DIR, "framing.cfg.hex"))
-    assert cfg[18] == 14
+    assert cfg[18] == 15
     # 0x0606 is cut before any seed beat
     cut = [n for n, (f, d) in enumerate(beats)
            if f and (d >> 16) & 0xFFFF == 0x0606][0]
