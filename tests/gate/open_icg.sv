@@ -1,0 +1,14 @@
+// ===========================================================================
+// open_icg.sv: kit clock gate that passes every edge
+// ===========================================================================
+
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE
+);
+
+  assign GCLK = CLK;
+
+endmodule

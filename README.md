@@ -157,7 +157,7 @@ and the early sign-off run on the placed DEF.
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/views` |
 | `make pictures` | the placed and routed layout pictures in `doc/images` |
 | `make unit-table` | cells, registers, buffers, inverters and area of the synthesized netlist by unit |
-| `make own-checks` | scan-shift simulation, four-state reset check, clock and cell-share targets |
+| `make own-checks` | scan-shift simulation, four-state reset check, lane registers behind closed lane gates, clock and cell-share targets |
 | `make ci` | the checks above |
 
 `build/` may be a link to a folder outside the checkout. The tools needed are
