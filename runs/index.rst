@@ -172,6 +172,15 @@ not produce the figure.
      - 1 edge (reserve)
      - 0
      - 20,153.3
+   * - r16a_mutant_survivors
+     - d6b0c97
+     - mutant draws 1 and 2, survivors
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 2. Recorded figures
 ===================

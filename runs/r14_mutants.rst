@@ -186,3 +186,6 @@ which no proof has covered. The catch of mutant 108 was shown by rerunning
 that mutant alone, and draw 1 was not run again as a whole. The new
 acknowledge bound rests on the request and acknowledge paths of the port
 as built, and a port with fewer registers would have to change it.
+
+Record r16a takes up each survivor listed here: mutant 26 is caught, and
+mutant 18 and the others have reasons shown on the RTL as built.
