@@ -169,9 +169,17 @@ Draw   Mutant                               Catch or reason
                                             before it has started after that
 =====  ===================================  ======================================
 
-Each of these reasons was read from the RTL as built and has no formal or
-simulation check of its own. Mutant 20 has no edge to spare: a reset that
-meets a row at its first edge leaves seq_active high until the fifth.
+Each of these reasons was read from the RTL as built. A scratch monitor
+(not kept) then checked their premises on the twelve bench runs of the RTL
+of f2cacee, with a latch model of the clock gate. All 158 events ran 8 + 6
+D edges from start to end. port_wdata was the same one edge before each of
+the 3,163 takes and at the following ACCESS. No seed load ended while a
+requested packet's fields waited for the reader (the longest wait was 2,177
+edges, in test=settings), and no request came while a loaded packet's
+header was not yet queued. Mutant 20 has no edge to spare: a reset that
+meets a row at its first edge leaves seq_active high until the fifth. No
+core reset of the bench meets lane 1's sequencer running, so the bench
+never reaches that case.
 
 5. Mutant 18
 ============
@@ -290,9 +298,9 @@ Every survivor of both draws is now caught or has a reason shown on the
 RTL as built: mutant 26 is caught by test=framing, mutant 18 has a proof
 with an exhaustive step, and mutants 17 and 101 have a reading of the RTL
 that make lane-hold confirms on every bench run. The reasons for 0, 4, 20,
-91 and 97 are readings of the RTL with no machine check of their own, and
-steps 1 to 4 of the proof for 18 are too. The reason for 22 rests on the
-exhaustive range of rq. The following is left.
+91 and 97 are readings of the RTL whose premises only a scratch monitor
+checked, and steps 1 to 4 of the proof for 18 are readings too. The reason
+for 22 rests on the exhaustive range of rq. The following is left.
 
 - The second draw was not run again on d6b0c97.
 - The post-reset case of section 6 (the last two chi-square stages after a

@@ -111,7 +111,7 @@ clock-gate mutants rest on a reading of the lanes that `make lane-hold`
 confirms on every bench run. The reasons for the rest (a sequence number
 that always reads back the same, a sequencer that stops within the minimum
 reset, an access field and two result-header fields) are readings of the RTL
-with no tool check of their own. Record r16a lists each.
+that no kept check covers. Record r16a lists each.
 
 The cell count is 2.4 times the planned estimate of about 50,000. The two
 lanes, which the event rate needs, hold 55,731 of the 118,764 cells. Part of
