@@ -11,15 +11,17 @@ r16a: the survivors of both mutant draws
 
 Both mutant draws were run again on the RTL and bench of r15 (commit
 44e2521), the default draw from the working tree and the second draw from
-a copy of the commit. The default draw was then repeated on commit d6b0c97,
-whose framing case catches mutant 26 (section 2). The commands are listed
-below.
+a copy of the commit. Both were then repeated on commit d6b0c97, whose
+framing case catches mutant 26 (section 2), the second draw from the tree
+of eecbf8b, which has the same RTL, bench and cases. The commands are
+listed below.
 
 .. code-block:: text
 
    signoff run signoff/titanite_vtx.toml --only design,bench,mutants -j 2 --out build/signoff/mut1
    signoff run signoff/titanite_vtx.toml --only design,bench,mutants -j 1 --seed 2 --out build/signoff/mut2
    signoff run signoff/titanite_vtx.toml --only design,bench,mutants -j 2 --out build/signoff/mut1b
+   signoff run signoff/titanite_vtx.toml --only design,bench,mutants -j 2 --seed 2 --out build/signoff/mut2b
 
 The results are given in the following table. The bars are 26 of 30 for
 the draw over all modules and 14 of 20 for the control draw.
@@ -30,16 +32,18 @@ Draw       Commit       All modules     Control logic    Mutants     Result
 seed 1     44e2521      26 of 30        19 of 20         1,606 s     PASS
 seed 2     44e2521      27 of 30        18 of 20         2,678 s     PASS
 seed 1     d6b0c97      27 of 30        19 of 20         1,472 s     PASS
+seed 2     d6b0c97      27 of 30        18 of 20         1,568 s     PASS
 =========  ===========  ==============  ===============  ==========  ======
 
 Design and bench passed in every run (14 of 14 and 16 of 16 items), the
-bench in 820 s, 938 s and 657 s with its build, so the third run is also
-the bench check of the changed framing case. The survivors of
+bench in 820 s, 938 s, 657 s and 721 s with its build, so the last two
+runs are also the bench check of the changed framing case. The survivors of
 44e2521 are those of r14 and r15: 17, 18, 22, 26 and 101 in the default
 draw, 0, 4, 20, 91 and 97 in the second. The sign-off set aside mutant 98
 of the default draw and 103 of the second by its RAM rule, and replaced
 those that its proof showed to change no output (default draw: 23 and 106,
-second draw: 14, 18, 25 and 100).
+second draw: 14, 18, 25 and 100). On d6b0c97 the second draw leaves the
+same five survivors.
 
 2. Changes
 ==========
@@ -302,7 +306,6 @@ that make lane-hold confirms on every bench run. The reasons for 0, 4, 20,
 checked, and steps 1 to 4 of the proof for 18 are readings too. The reason
 for 22 rests on the exhaustive range of rq. The following is left.
 
-- The second draw was not run again on d6b0c97.
 - The post-reset case of section 6 (the last two chi-square stages after a
   reset of three or four cycles) is argued, but no bench run reaches it:
   make lane-hold saw no register change at any held edge.

@@ -100,18 +100,18 @@ global routing far over capacity with this macro plan (r09); the floorplan
 check lists them as open, and fails when one comes into place or another
 strays.
 
-Both mutant draws pass (r16a). The default draw catches 27 of 30 and 19 of
-20 on commit d6b0c97, whose framing case catches the lin_write mutant 26
-with a 256-track short event, and the second (`--seed 2`, on the commit of
-r15) catches 27 of 30 and 18 of 20. Every other survivor has a reason shown
-on the RTL as built. Mutant 18 (a bit of the solver's final-product length)
-has a proof whose exhaustive step is `model/check_final_mag.py`, which also
-shows that no product reaches the length step of mutant 22. The two
-clock-gate mutants rest on a reading of the lanes that `make lane-hold`
-confirms on every bench run. The reasons for the rest (a sequence number
-that always reads back the same, a sequencer that stops within the minimum
-reset, an access field and two result-header fields) are readings of the RTL
-that no kept check covers. Record r16a lists each.
+Both mutant draws pass on commit d6b0c97 (r16a): the default draw catches 27
+of 30 and 19 of 20, and the second (`--seed 2`) 27 of 30 and 18 of 20. Its
+framing case catches the lin_write mutant 26 with a 256-track short event.
+Every other survivor has a reason shown on the RTL as built. Mutant 18 (a
+bit of the solver's final-product length) has a proof whose exhaustive step
+is `model/check_final_mag.py`, which also shows that no product reaches the
+length step of mutant 22. The two clock-gate mutants rest on a reading of
+the lanes that `make lane-hold` confirms on every bench run. The reasons for
+the rest (a sequence number that always reads back the same, a sequencer
+that stops within the minimum reset, an access field and two result-header
+fields) are readings of the RTL that no kept check covers. Record r16a lists
+each.
 
 The cell count is 2.4 times the planned estimate of about 50,000. The two
 lanes, which the event rate needs, hold 55,731 of the 118,764 cells. Part of
