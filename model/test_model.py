@@ -16,6 +16,7 @@ sys.path.insert(0, HERE)
 import titanite_model as tm  # noqa: E402
 import gen_cases  # noqa: E402
 import float_fit  # noqa: E402
+import check_final_mag  # noqa: E402
 
 
 # -----------------------------------------------------------------------------
@@ -563,11 +564,12 @@ def test_framing_case_content():
     assert got == [(0x0601, 5, False, True), (0x0603, 3, True, True),
                    (0x0604, 4, False, False), (0x0605, 5, False, True),
                    (0x0607, 0, True, True), (0x0608, 0, True, False),
-                   (0x0609, 4, False, True)]
-    assert len(discarded) == 14
+                   (0x0609, 4, False, True), (0x060A, 255, True, False),
+                   (0x060B, 4, False, True)]
+    assert len(discarded) == 15
     cfg = gen_cases.read_hex(
         os.path.join(gen_cases.CASES_DIR, "framing.cfg.hex"))
-    assert cfg[18] == 14
+    assert cfg[18] == 15
     # 0x0606 is cut before any seed beat
     cut = [n for n, (f, d) in enumerate(beats)
            if f and (d >> 16) & 0xFFFF == 0x0606][0]
@@ -681,3 +683,29 @@ def test_workload_close_to_float():
     _, distances, weight_diff = float_fit.table(
         events, tm.default_settings(), True)
     assert max(distances) < 0.5 and weight_diff < 0.02
+
+
+# -----------------------------------------------------------------------------
+# Final-product lengths
+# -----------------------------------------------------------------------------
+
+def test_hidden_product_edges():
+    # 2^28 + 2 has a stuck length of 2
+    assert check_final_mag.hidden((1 << 28) + 2, 3)
+    assert not check_final_mag.hidden((1 << 28) + 2, 2)
+    assert check_final_mag.hidden(-(1 << 28) - 3, 3)
+    assert not check_final_mag.hidden((1 << 29) + 2, 3)
+    assert check_final_mag.hidden_factors(9) == [-18, 18]
+
+
+def test_cofactor_search_finds_a_known_matrix():
+    # a = [[2 1 0] [1 2 0] [0 0 1]], det 3
+    k = check_final_mag.adjugate((2, 1, 0, 2, 0, 1))
+    assert k == (2, -1, 0, 2, 0, 3)
+    assert k in check_final_mag.cofactor_matrices(3, [2, -1, 3])
+    assert k not in check_final_mag.cofactor_matrices(4, [2, -1, 3])
+
+
+def test_solver_rq_matches_model_on_a_sample():
+    dnn = np.arange(1 << 23, 1 << 24, 4099, dtype=np.int64)
+    assert (check_final_mag.solver_rq(dnn) == check_final_mag.model_rq(dnn)).all()
