@@ -20,6 +20,25 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+# Capture runs on the tester's clocks, as shift does, so it takes shift's
+# bars of the locked limits.
+
+[[timing.clock]]
+name           = ["*"]
+modes          = ["capture"]
+period_ns      = 10.0
+uncertainty_ns = [0.010, 0.035]   # hold, setup
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["capture"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 # Hand-off views, compared with those that make views has just built
 
 [[rebuilt]]
