@@ -172,6 +172,15 @@ not produce the figure.
      - 1 edge (reserve)
      - 0
      - 20,153.3
+   * - r16b_capture_timing
+     - d7d59db
+     - timing checks with the capture mode, r15 layout
+     - +97.0
+     - 0
+     - +10.7
+     - -
+     - -
+     - -
 
 2. Recorded figures
 ===================
