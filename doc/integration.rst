@@ -114,17 +114,17 @@ The supply pins VDD and VSS are the M9 straps of the block's mesh
 The block has two clocks, listed below. In func mode they are
 asynchronous, but the register port's crossing needs the clk period to be
 shorter than the reg_clk period (specification, section 11). At 1.176 ns
-against 10 ns the margin is a factor of 8.5. In scan shift both clocks
-must come from one source and run at 100 MHz in phase, because chain 0
-passes from reg_clk flops to clk flops through a lockup latch and shift
-mode times that path as a synchronous one.
+against 10 ns the margin is a factor of 8.5. In scan shift and capture
+both clocks must come from one source and run at 100 MHz in phase, because
+chain 0 passes from reg_clk flops to clk flops through a lockup latch and
+the test modes time every path between the clocks as a synchronous one.
 
-=========  =============  ==============  =====================================
-Clock      Func period    Shift period    Clocks
-=========  =============  ==============  =====================================
-clk        1.176 ns       10 ns           core, all 15 macros
-reg_clk    10 ns          10 ns           register port's side of the crossing
-=========  =============  ==============  =====================================
+=========  =============  ========================  =====================================
+Clock      Func period    Shift and capture period  Clocks
+=========  =============  ========================  =====================================
+clk        1.176 ns       10 ns                     core, all 15 macros
+reg_clk    10 ns          10 ns                     register port's side of the crossing
+=========  =============  ========================  =====================================
 
 Every path between the clocks is a qualified crossing or a two-register
 synchronizer, and is bounded by one core period of delay in the func mode.
@@ -184,10 +184,13 @@ Ports               Input delay    Output delay
 trk_*               0.590          0.590
 res_*               0.410          0.410
 reg_*               5.0            5.0
-scan and test       5.0 (shift)    5.0 (shift)
+scan_*              5.0            5.0
 ==================  =============  =============
 
-Every port is constrained with a BUFx4_ASAP7_75t_R driver and a 10 fF load.
+The scan ports carry data only in shift and capture, where every port has
+5.0 ns in each direction against the tester's 10 ns period. test_mode is
+static. Every port is constrained with a BUFx4_ASAP7_75t_R driver and a
+10 fF load.
 
 4. Resets
 =========
@@ -245,6 +248,34 @@ clear, which form the two-register chains of the three reset
 synchronizers. Each scan flop passes its state inverted to the next, and
 the lockup latch does not invert. The chain order is written by the layout
 flow with the layout (``scan_chains.txt``).
+
+A pattern is shifted in with scan_en high, captured by one clock edge with
+scan_en low, and shifted out, with test_mode high throughout. The tester
+clocks the capture edge as it clocks shift. Sign-off times the two test
+modes below beside the func mode.
+
+=======  =========  ==================  ===========================================
+Mode     test_mode  scan_en             Paths timed
+=======  =========  ==================  ===========================================
+shift    held at 1  held at 1           chains from scan_in to scan_out, and the
+                                        flops' data pins
+capture  held at 1  input, 0 to 5.0 ns  as in shift, and scan_en to the 19,955
+                                        scan flops and both lane clock gates
+=======  =========  ==================  ===========================================
+
+The kit's scan flops carry setup and hold checks on D that do not depend
+on SE, so shift mode also times the functional paths that a capture edge
+loads, those between the two clocks included. Capture mode adds the paths
+of scan_en itself. The tester must change scan_en no earlier than a clock
+edge and no later than 5.0 ns after it, counted as in section 3.3, so that
+it has fallen well before the capture edge and rises only after it.
+
+On the layout of r15, capture mode met setup by 4.321 ns at SS and hold by
+10.7 ps at FF, on the same worst paths as shift mode. The worst hold path
+ends at an SRAM input and is an estimate. scan_en's own paths met setup by
+4.544 ns at SS and hold by 30.8 ps at FF (r16b). The capture edge is timed
+at the tester's 100 MHz only. A capture at the mission period, as a
+transition-fault test would need, is not constrained.
 
 6. Power
 ========

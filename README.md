@@ -65,6 +65,7 @@ estimates.
 | Vertices and weights against the model | bit-exact | 12 of 12 bench runs pass, also on both netlists (24 of 24) | sign-off bench and gatesim, r15 |
 | Setup at SS, func, extracted | 0 or better | +97.0 ps (estimate) | sign-off slack, r15 |
 | Hold, func and shift, extracted | 0 or better | +10.7 FF, +28.7 SS ps (estimate) | sign-off slack, r15 |
+| Setup and hold, capture, extracted | 0 or better | +4.321 ns SS, +10.7 ps FF (estimate) | sign-off slack on the r15 layout, r16b |
 | Skew, flops and SRAM clock pins | 80 ps at most | 64.7 ps SS, 47.5 ps FF (estimate) | make targets, r15 |
 | Insertion delay with SRAM pins | 350 ps at most | 307.0 ps SS, 182.4 ps FF (estimate) | make targets, r15 |
 | Hold buffers | under 10% of cell area | 3.62% | make targets, r15 |
@@ -85,14 +86,19 @@ estimates.
 | Scan chains flushed on the final netlist | every chain | 8 chains, 61,416 bits, 0 errors | make own-checks, r15 |
 | Control outputs known after reset | every one | none unknown | make own-checks, r15 |
 
-No sign-off mode times scan_en itself or the capture cycle. Shift mode
-holds scan_en at 1 and mission mode holds it at 0, so the enable's own paths
-to the flops and a capture clocked in test mode are unchecked, and the
-scan-shift simulation, on zero-delay cell models, checks only the chains'
-connections and polarities. The flow's own report, which leaves scan_en
-free, showed its paths to the register port's flops 3 ps past the
-one-period bound on an earlier layout of the closure, and met on the
-final one (r15).
+Scan test is timed in two modes beside mission mode, both on the tester's
+100 MHz clocks in phase. Shift mode holds scan_en at 1, and since the kit's
+scan flops check D whatever SE is, it also times the functional paths into
+a capture edge. Capture mode leaves scan_en free with the 5 ns budget of
+the other test inputs, so the enable's own paths to the 19,955 scan flops
+and both lane clock gates are timed too. On the layout of r15 capture mode
+met setup by 4.321 ns at SS and hold by 10.7 ps at FF (estimate), and
+scan_en's paths met hold by 30.8 ps (r16b). The capture edge is timed at
+100 MHz only, not at the mission period. The scan-shift simulation, on
+zero-delay cell models, checks only the chains' connections and
+polarities. The flow's own report, which leaves scan_en free, showed its
+paths to the register port's flops 3 ps past the one-period bound on an
+earlier layout of the closure, and met on the final one (r15).
 
 Seven of the nine units land outside their regions of the specification's
 floorplan (section 10.2). Fences that held the lanes in their arms left
