@@ -181,6 +181,15 @@ not produce the figure.
      - -
      - -
      - -
+   * - r16b_capture_timing
+     - d7d59db
+     - timing checks with the capture mode, r15 layout
+     - +97.0
+     - 0
+     - +10.7
+     - -
+     - -
+     - -
 
 2. Recorded figures
 ===================
