@@ -59,7 +59,7 @@ $(eval $(call content_key,final,$(PNR_VERSION),$(BUILD)/5_3_eco.odb $(CLOSURE) $
   flow/final.tcl,$(BUILD)/5_3_eco.odb))
 $(foreach corner,slow fast,$(eval $(call content_key,views_$(corner),$(PNR_VERSION),$(BUILD)/6_final.odb \
   $(CLOSURE) $(SDC) flow/views_model.tcl,$(BUILD)/6_final.odb)))
-$(foreach mode,func shift,$(eval $(call content_key,views_$(mode),$(PNR_VERSION),$(BUILD)/6_final.odb \
+$(foreach mode,func shift capture,$(eval $(call content_key,views_$(mode),$(PNR_VERSION),$(BUILD)/6_final.odb \
   flow/config.tcl flow/closure.tcl flow/libraries.tcl constraints/$(mode).sdc constraints/common.sdc \
   flow/views_mode.tcl,$(BUILD)/6_final.odb)))
 $(eval $(call content_key,gds,$(KLAYOUT_VERSION),$(BUILD)/6_final.def flow/gds_merge.py,$(BUILD)/6_final.def))
@@ -131,7 +131,7 @@ VIEWS_LIBS    := $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib
 
 .PHONY: views-commit check-views check-views-bad
 views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS_LIBS) $(VIEWS)/$(TOP)_func.sdc \
-  $(VIEWS)/$(TOP)_shift.sdc
+  $(VIEWS)/$(TOP)_shift.sdc $(VIEWS)/$(TOP)_capture.sdc
 	@ls -l $(VIEWS)
 
 $(VIEWS)/$(TOP).gds: $(BUILD)/6_final.gds

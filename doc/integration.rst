@@ -21,19 +21,20 @@ clean rebuild by ``make signoff`` builds and checks them. The abstract and
 both timing models are also kept under ``views/``, and every whole sign-off
 run compares them with those just built. The files are listed below.
 
-==========================  ===================================================
-File                        Contents
-==========================  ===================================================
-``titanite_vtx.gds``        layout with the cells merged
-``titanite_vtx.v``          netlist without fill cells
-``titanite_vtx.lef``        abstract with the L outline, pins and obstructions
-``titanite_vtx_slow.lib``   timing model, func mode, SS 0.63 V 100 C
-``titanite_vtx_fast.lib``   timing model, func mode, FF 0.77 V 0 C
-``titanite_vtx_slow.spef``  parasitics at the slow corner
-``titanite_vtx_fast.spef``  parasitics at the fast corner
-``titanite_vtx_func.sdc``   mission-mode constraints, budgets as numbers
-``titanite_vtx_shift.sdc``  scan-shift constraints, budgets as numbers
-==========================  ===================================================
+============================  ==================================================
+File                          Contents
+============================  ==================================================
+``titanite_vtx.gds``          layout with the cells merged
+``titanite_vtx.v``            netlist without fill cells
+``titanite_vtx.lef``          abstract with the L outline, pins and obstructions
+``titanite_vtx_slow.lib``     timing model, func mode, SS 0.63 V 100 C
+``titanite_vtx_fast.lib``     timing model, func mode, FF 0.77 V 0 C
+``titanite_vtx_slow.spef``    parasitics at the slow corner
+``titanite_vtx_fast.spef``    parasitics at the fast corner
+``titanite_vtx_func.sdc``     mission-mode constraints, budgets as numbers
+``titanite_vtx_shift.sdc``    scan-shift constraints, budgets as numbers
+``titanite_vtx_capture.sdc``  scan-capture constraints, budgets as numbers
+============================  ==================================================
 
 2. Outline and pins
 ===================

@@ -305,7 +305,7 @@ def check_models(verdicts, lef, libraries):
 
 
 def check_constraints(verdicts, views):
-    for mode in ("func", "shift"):
+    for mode in ("func", "shift", "capture"):
         path = os.path.join(views, f"{TOP}_{mode}.sdc")
         text = open(path).read()
         helpers = re.findall(r"\b(at_mean_arrival|mean_clock_arrival|clock_arrival)\b|^\s*(source)\b", text, re.M)

@@ -139,7 +139,7 @@ regenerates after synthesis.
 | `tb/` | top-level testbench and the SRAM simulation models |
 | `model/` | bit-exact reference model, case generator and float64 comparison |
 | `tests/` | generated cases (`tests/cases`) and unit tests of the datapath |
-| `constraints/` | SDC of the func and shift modes |
+| `constraints/` | SDC of the func, shift and capture modes |
 | `flow/` | layout stages from floorplan to GDS, the routed-database repair stage and the views |
 | `tools/` | the tool layer: synthesis script, make includes, equivalence scripts, versions (see its README, "Titanite-VTX tools") |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
