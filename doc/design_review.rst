@@ -15,9 +15,11 @@ kind of fault: ordinary operation, limits and mode changes, and budgets. A
 second reading of the plan added cases S1 to S3. A reading of the RTL after
 its freeze at commit 32f3545 added R17 to R22, and each of them is the
 reason for an RTL change after the freeze. The same reading of the bench,
-the layout and the project's checks added R23 to R30. Each finding below gives
-the failing case, its severity, the fix taken into the specification, and
-the test or run that covers it. The bench runs are named by their plusargs.
+the layout and the project's checks added R23 to R30, and a reading of the
+test modes and the surviving mutants after release 1.0 added R31 and R32.
+Each finding below gives the failing case, its severity, the fix taken into
+the specification, and the test or run that covers it. The bench runs are
+named by their plusargs.
 
 2. Findings
 ===========
@@ -290,3 +292,19 @@ The findings and their fixes are listed in the following table.
      - The stage destroys the wires of every changed net; a forced hold
        miss is repaired.
      - make repair-forced (r11)
+   * - R31
+     - No sign-off mode times scan_en or a capture edge in test mode: func
+       holds scan_en at 0 and shift holds it at 1.
+     - serious
+     - A capture mode holds test_mode at 1, leaves scan_en a timed input
+       at the tester's clocks, and is handed over as an SDC view.
+     - timing checks with the capture mode on the release layout, and a
+       late scan_en that fails setup (r16b)
+   * - R32
+     - The reason kept for a surviving mutant of the track receiver, a row
+       past the last track that is never read, does not hold for a
+       256-track event cut short, whose end marker lands on row 0.
+     - minor
+     - A framing event of that kind, which catches the mutant; every other
+       survivor's reason shown on the RTL as built.
+     - both mutant draws (r16a), make lane-hold and lane-hold-bad
