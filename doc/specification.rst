@@ -720,9 +720,11 @@ reg_clk clocks only the register port's side of the crossing, the reset
 synchronizer of that domain and the synchronizer of the core reset's sticky
 bit. Every path between the two clocks is a qualified crossing or a
 two-register synchronizer, and is bounded by a maximum delay of one core
-period with no hold check. In shift mode both clocks must come from one
-source and run at 100 MHz in phase, and a chain that passes from reg_clk
-flops to clk flops does so through a lockup latch.
+period with no hold check. In shift and capture both clocks must come from
+one source and run at 100 MHz in phase, and a chain that passes from reg_clk
+flops to clk flops does so through a lockup latch. The capture edge is
+clocked at the same rate, and scan_en must change within 5 ns of the edge
+before it, the budget of every test input.
 
 In mission mode the two clocks are asynchronous, but the crossing needs the
 clk period Tc to be shorter than the reg_clk period Tr. The derivation takes
