@@ -339,16 +339,16 @@ supply per rail at every placement. The analysis takes each 256x128 macro
 at 5 mW (all six active), each 256x32 at 2 mW and the 64x256 at 4 mW. The
 drop peaks at the east arm's south-east weight store, and is worst for a
 rail when its nearest pad column and lowest pad row lie as far from that
-corner as the array allows: offset (15.1, 7.9) um for VDD and
-(35.1, 27.9) um for VSS. The figures of the 7 um mesh are given below
-(r10, section 7), and are estimates. The whole sign-off run measures the
-nominal offset.
+corner as the array allows: offset (12.1, 7.9) um for VDD and
+(32.1, 27.9) um for VSS. The figures on the layout of release 1.0 are
+given below (r16, section 4), and are estimates.
 
 ============================  ==========  ==========
 Placement                     VDD         VSS
 ============================  ==========  ==========
-(15.1, 7.9) um, VDD's worst   2.61%       1.31%
-(35.1, 27.9) um, VSS's worst  1.43%       2.15%
+(0, 0) um, nominal            1.38%       1.75%
+(12.1, 7.9) um, VDD's worst   2.64%       1.33%
+(32.1, 27.9) um, VSS's worst  1.78%       2.49%
 ============================  ==========  ==========
 
 The block's drop adds to the chip's own drop in the package, the bumps and
@@ -358,8 +358,9 @@ to what remains of the chip's total static limit. A pad that straddles the
 block's edge was not counted, so the figures hold whether or not the chip
 connects it to the block.
 
-The block drew 132.1 mW on the sign-off workload in r08. This is an
-estimate, since the SRAMs' power rests on their typical view.
+The block drew 132.5 mW on the sign-off workload in the release run
+(r16). This is an estimate, since the SRAMs' power rests on their typical
+view.
 
 7. Notch edges
 ==============

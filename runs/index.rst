@@ -172,6 +172,15 @@ not produce the figure.
      - 1 edge (reserve)
      - 0
      - 20,153.3
+   * - r16_release
+     - 44e2521
+     - release run, PASS
+     - +97.0
+     - 0
+     - +10.7
+     - 1 edge (reserve)
+     - 0
+     - 20,153.3
    * - r16a_mutant_survivors
      - d6b0c97
      - mutant draws 1 and 2, survivors
@@ -194,9 +203,12 @@ not produce the figure.
 2. Recorded figures
 ===================
 
-runs/signoff.csv holds the main figures of the last whole sign-off run
-(r15). The sign-off command writes it when ``make signoff`` runs it with
-``--record``, and later runs compare their figures with it.
+runs/signoff.csv holds the main figures of the recording run r15. The
+sign-off command writes it when ``make signoff`` runs it with ``--record``,
+and later runs compare their figures with it. The release run r16 of
+release 1.0 compared its figures with it and passed. The capture mode
+added after the release changes the timed endpoints and the exceptions, so
+the next whole run must record again.
 
 3. RTL freeze
 =============

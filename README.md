@@ -9,28 +9,37 @@ with 15 SRAM macros on an L-shaped outline of 300.0 x 225.2 um.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed design of run r15 (commit 1d1e764), with its
+The picture shows the routed design of run r15 (commit 1d1e764), which is
+also the layout of release 1.0, with its
 signal and clock wires on M2 to M7: the track store along the south edge,
 each lane's weight store against its arm's outer edge, the vertex-state
 macro in the north arm, and the notch left to the output merger.
 doc/images/placed.png shows the same design placed. Both are drawn by
 `make pictures`.
 
-**Closure run r15 (commit 1d1e764): SIGNOFF PASS.** A whole sign-off run from a
-fresh clone of commit 1d1e764 with an empty build folder (`make signoff`,
-whose sign-off step was run by hand in the same clone with `--record` after
-the target had asked for `--record` and `--release` together, which the
-command refuses; record r15) ended SIGNOFF PASS, with 29 checks passed and frozen, antenna,
-levels, faults and record not applicable. The project's own checks (scan flush on the
-final netlist with its cut-chain and swapped-flop failures, four-state
-reset check, clock targets, views built and checked in a stub top, the
-floorplan check with its failing inputs) passed in the same clone. Later
-commits change only documents, run records and the `make release` target.
+**Release 1.0 is commit 44e2521, signed off: SIGNOFF PASS with the release
+bars (record r16).** `make release` in a fresh clone of that commit with an
+empty build folder synthesized the RTL, built every layout stage to GDS,
+built the views and ran the project's own checks, which all passed (scan
+flush on the final netlist, four-state reset check, clock targets, views in
+a stub top, floorplan check, each with its bad inputs failing). Its sign-off
+run (`--release`, so nothing may be open) passed 30 checks, with frozen,
+antenna, levels and faults not applicable, and its figures equal those
+that the recording run r15 wrote to runs/signoff.csv. Its final DEF and
+netlists are byte-identical to those of r15.
 
-**Release 1.0 is not signed off yet.** The sign-off command records figures
-and judges a release only in runs of their own, so the release run
-(`make release`, with `--release`) must follow the recording run on the same
-commit, and it did not fit after r15. It is the next run to make.
+Closed in release 1.0: every target of the table below but the units'
+floorplan regions. Open in release 1.0, each stated below the table: seven
+of nine units outside their floorplan regions, one global-route edge over the adjusted capacity inside the
+reserve, and a DRC deck run on sampled windows. Release 1.0 also carries no
+capture-mode timing, which later commits add.
+
+Commits after 44e2521 are not part of the release. They add a bench event
+that catches mutant 26, a check of the lane registers behind closed gates
+(r16a), and a capture mode in sign-off with its hand-off SDC, timed on the
+release layout by a partial run that passed (r16b). The capture mode adds
+timed endpoints, so the next whole run must record (`make signoff`) before
+`make release` can compare with it.
 
 ## RTL freeze
 
@@ -53,41 +62,41 @@ the project's configuration, and its area a goal of the locked limits.
 
 ## Targets and results
 
-Each figure names the run or record that made it. Figures of r15 come from
-the whole sign-off run on commit 1d1e764 and the project's own checks in
-the same clone. Figures that rest on the typical-only SRAM views are
-estimates.
+Each figure names the run or record that made it. Figures of r16 come from
+the release run on commit 44e2521 and the project's own checks in the same
+clone, and equal those of r15. Figures that rest on the typical-only SRAM
+views are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Event interval, 256 tracks | 7,500 cycles at most | 6,987 cycles | sign-off bench, r15 |
-| Step turnaround | 224 cycles at most | 110 cycles | sign-off bench, r15 |
-| Vertices and weights against the model | bit-exact | 12 of 12 bench runs pass, also on both netlists (24 of 24) | sign-off bench and gatesim, r15 |
-| Setup at SS, func, extracted | 0 or better | +97.0 ps (estimate) | sign-off slack, r15 |
-| Hold, func and shift, extracted | 0 or better | +10.7 FF, +28.7 SS ps (estimate) | sign-off slack, r15 |
+| Event interval, 256 tracks | 7,500 cycles at most | 6,987 cycles | sign-off bench, r16 |
+| Step turnaround | 224 cycles at most | 110 cycles | sign-off bench, r16 |
+| Vertices and weights against the model | bit-exact | 12 of 12 bench runs pass, also on both netlists (24 of 24) | sign-off bench and gatesim, r16 |
+| Setup at SS, func, extracted | 0 or better | +97.0 ps (estimate) | sign-off slack, r16 |
+| Hold, func and shift, extracted | 0 or better | +10.7 FF, +28.7 SS ps (estimate) | sign-off slack, r16 |
 | Setup and hold, capture, extracted | 0 or better | +4.321 ns SS, +10.7 ps FF (estimate) | sign-off slack on the r15 layout, r16b |
-| Skew, flops and SRAM clock pins | 80 ps at most | 64.7 ps SS, 47.5 ps FF (estimate) | make targets, r15 |
-| Insertion delay with SRAM pins | 350 ps at most | 307.0 ps SS, 182.4 ps FF (estimate) | make targets, r15 |
-| Hold buffers | under 10% of cell area | 3.62% | make targets, r15 |
-| SLVT share | 25% of cells at most | 9.93% | make targets, r15 |
-| Static IR drop, nominal bump offset | 3% per rail | 1.38% VDD, 1.75% VSS (estimate) | sign-off ir, r15 |
-| Static IR drop, worst bump offset | 3% per rail | 2.61% VDD, 2.15% VSS (estimate) | sign-off ir on a copy, r10 |
-| DRC and LVS | clean | clean; a second DRC draw also clean | sign-off drc, lvs, r15 |
-| Router markers | none | 0 (sign-off check), 0 (flow's router) | sign-off routing and flow, r15 |
-| Global route | no edge short of tracks | 0 short; 1 edge over the adjusted capacity, in the reserve | flow, r15 |
-| Power on the workload | - | 132.5 mW (estimate) | sign-off power, r15 |
-| Starting utilization over the L | 53% | 52.9% | floorplan, r15 |
-| Units in their floorplan regions | every unit | 2 of 9; 7 listed open | make check-floorplan, r09, r15 |
-| Cell count | about 50,000 (estimate) | 118,926 synthesized, 137,769 placed | sign-off size, placement, r15 |
-| Final netlist against the synthesized one | proved equal | equal | sign-off equiv, r15 |
+| Skew, flops and SRAM clock pins | 80 ps at most | 64.7 ps SS, 47.5 ps FF (estimate) | make targets, r16 |
+| Insertion delay with SRAM pins | 350 ps at most | 307.0 ps SS, 182.4 ps FF (estimate) | make targets, r16 |
+| Hold buffers | under 10% of cell area | 3.62% | make targets, r16 |
+| SLVT share | 25% of cells at most | 9.93% | make targets, r16 |
+| Static IR drop, nominal bump offset | 3% per rail | 1.38% VDD, 1.75% VSS (estimate) | sign-off ir, r16 |
+| Static IR drop, worst bump offset | 3% per rail | 2.64% VDD, 2.49% VSS (estimate) | sign-off ir on copies, release layout, r16 |
+| DRC and LVS | clean | clean; a second DRC draw also clean (r15) | sign-off drc, lvs, r16 |
+| Router markers | none | 0 (sign-off check), 0 (flow's router) | sign-off routing and flow, r16 |
+| Global route | no edge short of tracks | 0 short; 1 edge over the adjusted capacity, in the reserve | flow, r16 |
+| Power on the workload | - | 132.5 mW (estimate) | sign-off power, r16 |
+| Starting utilization over the L | 53% | 52.9% | floorplan, r16 |
+| Units in their floorplan regions | every unit | 2 of 9; 7 listed open | make check-floorplan, r09, r16 |
+| Cell count | about 50,000 (estimate) | 118,926 synthesized, 137,769 placed | sign-off size, placement, r16 |
+| Final netlist against the synthesized one | proved equal | equal | sign-off equiv, r16 |
 | Placed netlist against the RTL | proved equal | equal | equivalence check in make ci |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | sign-off mutants, r15 |
-| Line and branch coverage | 90% | 98.9% lines, 97.2% branches | sign-off coverage, r15 |
-| Scan chains flushed on the final netlist | every chain | 8 chains, 61,416 bits, 0 errors | make own-checks, r15 |
-| Control outputs known after reset | every one | none unknown | make own-checks, r15 |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20; 27 of 30 after the release (r16a) | sign-off mutants, r16 |
+| Line and branch coverage | 90% | 98.9% lines, 97.2% branches | sign-off coverage, r16 |
+| Scan chains flushed on the final netlist | every chain | 8 chains, 61,416 bits, 0 errors | make own-checks, r16 |
+| Control outputs known after reset | every one | none unknown | make own-checks, r16 |
 
-Scan test is timed in two modes beside mission mode, both on the tester's
-100 MHz clocks in phase. Shift mode holds scan_en at 1, and since the kit's
+Since release 1.0, scan test is timed in two modes beside mission mode,
+both on the tester's 100 MHz clocks in phase. Shift mode holds scan_en at 1, and since the kit's
 scan flops check D whatever SE is, it also times the functional paths into
 a capture edge. Capture mode leaves scan_en free with the 5 ns budget of
 the other test inputs, so the enable's own paths to the 19,955 scan flops
