@@ -2,9 +2,9 @@
 .. r16_release.rst: release 1.0 sign-off from a clean clone
 .. ===========================================================================
 
-==========================================
+============================================
 r16: release 1.0 sign-off from a clean clone
-==========================================
+============================================
 
 1. Run
 ======
@@ -53,7 +53,7 @@ Check                                  Result
 =====================================  =============================================
 scan flush on the final netlist        8 chains, 61,416 bits, 0 errors; a swapped
                                        flop and a cut chain fail
-four-state reset check                 0 errors; a missing reset fails
+four-state reset check                 0 errors; two bad inputs fail
 clock and cell-share targets           skew 64.7 / 47.5 ps, insertion 307.0 /
                                        182.4 ps (SS / FF), hold buffers 3.62%,
                                        SLVT 9.93%; no tree and an unclassified
