@@ -131,6 +131,17 @@ The capture mode adds 61,298 timed endpoints and one exception, so the
 next whole run must record (``make signoff``) before ``make release``
 can compare with it.
 
+On commit ccf27a7, with the release layout, the bench on both netlists and
+coverage passed with the new framing event:
+
+.. code-block:: text
+
+   signoff run signoff/titanite_vtx.toml --only gatesim,coverage -j 4 --out build/signoff/head_gatesim
+   PASS  coverage     3 of 3 items passed, 457 s
+   PASS  gatesim      24 of 24 items passed, 2006 s
+
+Coverage stays at 98.9% of lines and 97.2% of branches.
+
 6. Unchecked and open
 =====================
 
