@@ -223,11 +223,16 @@ PICTURE       = env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) RESUL
                 PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WIRES=$(3) PICTURE_CONGESTION=$(4) PICTURE_AREA="$(5)" \
                 $(OPENROAD) -no_splash flow/picture.tcl \
                 > $(BUILD)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
+# The placed registers coloured by unit, with the units' regions of
+# config.tcl's unit_regions, drawn by KLayout's Python module.
+UNIT_PICTURE  = $(PYTHON) flow/unit_picture.py --def $(1) --png $(2) --config flow/config.tcl --platform $(PLATFORM_DIR) \
+                > $(BUILD)/logs/unit_picture.log 2>&1 || { tail -20 $(BUILD)/logs/unit_picture.log; exit 1; }
 pictures: $(BUILD)/3_2_place_dp.odb $(BUILD)/5_1_grt.odb $(BUILD)/6_final.odb
 	@mkdir -p $(BUILD)/logs
 	$(call PICTURE,$(BUILD)/3_2_place_dp.def,doc/images/placed.png,0,0,)
 	$(call PICTURE,$(BUILD)/5_1_grt.def,doc/images/congestion.png,0,1,$(INNER_CORNER))
 	$(call PICTURE,$(BUILD)/6_final.def,doc/images/routed.png,1,0,)
+	$(call UNIT_PICTURE,$(BUILD)/3_2_place_dp.def,doc/images/units.png)
 
 # Supply feed points under the chip's bump array, written as the sign-off
 # configuration's [power] sources. The nominal placement is offset (0, 0), R0.
