@@ -234,6 +234,17 @@ pictures: $(BUILD)/3_2_place_dp.odb $(BUILD)/5_1_grt.odb $(BUILD)/6_final.odb
 	$(call PICTURE,$(BUILD)/6_final.def,doc/images/routed.png,1,0,)
 	$(call UNIT_PICTURE,$(BUILD)/3_2_place_dp.def,doc/images/units.png)
 
+# Buses between the units, macro groups and pin groups of the synthesized
+# netlist, and the standard-cell area that each unit holds.
+CONNECTION_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(foreach ram,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(ram).lef)
+CONNECTION_LIBS := $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+.PHONY: connections
+connections: $(BUILD)/1_synth.v
+	@mkdir -p $(BUILD)/reports
+	$(PYTHON) scripts/connections.py --netlist $< --top $(TOP) --lef $(CONNECTION_LEFS) --lib $(CONNECTION_LIBS) \
+	  --output $(BUILD)/reports/connections.rst
+
 # Supply feed points under the chip's bump array, written as the sign-off
 # configuration's [power] sources. The nominal placement is offset (0, 0), R0.
 BUMP_DX     ?= 0
