@@ -592,46 +592,133 @@ goals from the freeze on.
 10.2 Regions and macros
 -----------------------
 
-The regions follow the data flow. Every macro has its pins on its west edge
-on M4, so macros are placed in pairs, one mirrored, with their pins facing a
-channel of 8 um that the logic reaches. The macro positions scale with the
-die width from the plan's 252 um outline. Back-to-back track-store pairs
-and the two pairs of a weight-store stack stand 2 um apart, since
-abutted macros break the M4 spacing rule between their blockages.
+The floorplan is planned from the connections of the frozen netlist. ``make
+connections`` counts, for each pair of units, macro groups and pin groups,
+the bits of a register, macro output or input pin of one that reach a
+register, macro input or output pin of the other through logic alone. It
+also gives the standard-cell area of each unit. The widest connections are
+listed below (run r17).
 
-==============  ====================================================================
-Region          Contents
-==============  ====================================================================
-west column     trk_rx and lin beside the track pins; regs and the reset
-                synchronizers in the south-west corner
-south middle    track store: six 256x128 macros against the south edge, banks
-                interleaved (A0 B0, A1 B1, A2 B2), each bank pair across a channel
-north arm       lane 0; its four 256x32 against the north edge as two pairs stacked
-                on one channel; the 64x256 west of the hub
-east arm        lane 1; its four 256x32 against the east edge, stacked the same way
-hub             norm, solver, sched and res_tx around the notch's inner corner
-==============  ====================================================================
+==========  ==========  ======  ====================================================
+From        To          Bits    Carries
+==========  ==========  ======  ====================================================
+lane0       solver      1,968   hand-over sums and vertices of four candidates
+lane1       solver      1,968   the same; the solver selects a candidate and a lane
+tstore      lane0       658     row_data of both banks, 2 x 329, muxed by fit_bank
+tstore      lane1       658     the same
+trk_rx      sched       417     event header fields and seed vertices
+lin         tstore      337     fill_row, fill_addr and fill_we
+solver      vstate      263     vertex-state rows
+vstate      regs        257     register-port reads of the vertex state
+vstate      res_tx      256     step-5 rows for the result packet
+regs        sched       202     settings
+sched       regs        150     status and counters
+wstore0     res_tx      129     weights for the result packet
+wstore1     res_tx      129     the same
+solver      lane0/1     76      vertex loads
+lane0/1     wstore0/1   73      weight writes
+norm        lane0/1     65      weights
+lane0/1     norm        19      chi-squares
+==========  ==========  ======  ====================================================
 
-The regions of the logic are bounded as follows, in um from the die's
-south-west corner. The west column is the strip west of the track store
-and the lane 0 weight store, and the hub is the part of a 120 um square
-around the notch's inner corner that lies in the L.
+The lanes' hand-over to the solver is three times as wide as any other bus,
+so the solver lies between the two lanes, at the inner corner, with norm
+and res_tx, whose pins are on the notch. The track store feeds both lanes
+and lies in the south band with its east end at the east arm, so that its
+read data leave the pin channels' mouths northwards to lane 0 and eastwards
+to lane 1. sched takes the event header from trk_rx and its settings from
+regs, so it lies in the west column with them, not at the hub. The vertex
+state stands against the notch's west edge, north of the result pins, with
+its pins towards the hub.
+
+Every macro has its pins on its west edge on M4 and blocks M1 to M4. Macros
+are therefore placed in pairs, one mirrored, with their pins facing a
+channel of 8 um. Back-to-back track-store pairs and the two pairs of a
+weight-store stack stand 2 um apart, since abutted macros break the M4
+spacing rule between their blockages. The macros' lower-left corners are
+listed below in um from the die's south-west corner. Each has a halo of
+1 um.
 
 ==================  ====================  ====================  ========================
-Region              x                     y                     Units
+Macros              x                     y                     Orientation
 ==================  ====================  ====================  ========================
-west column         0 to 47.6             0 to 225.18           trk_rx, lin
-south-west corner   0 to 47.6             0 to 56.3             regs, reset synchronizers
-north arm           47.6 to 200.016       112.59 to 225.18      lane 0
-east arm            200.016 to 300.024    0 to 112.59           lane 1
-hub                 140 to 260            52.6 to 172.6         norm, solver, sched, res_tx
+track store         70.632, 95.364,       1.104                 MY, R0 in each pair
+                    114.102, 138.834,
+                    157.572, 182.304
+                    (A0 B0 A1 B1 A2 B2)
+lane 0 weights      1.080, 17.442         138.048, 182.064      MY, R0
+lane 1 weights      274.158, 290.520      1.104, 45.120         MY, R0
+vertex state        165.672               137.040               R0
 ==================  ====================  ====================  ========================
+
+The track store ends at x = 199.02, at the east arm. Lane 0's weight store
+fills the north-west corner of the west column, the far end of the north
+arm, and lane 1's stands against the east edge of the east arm. The vertex
+state's east edge is flush with the core edge beside the notch.
+
+The units are held by fences in global placement. A fence holds a unit's
+registers and clock gates and the logic that only they feed and are fed
+by. Reset, settings and step control from regs and sched reach every unit,
+so they do not count against this rule. The logic between two units, such
+as the hand-over muxes between a lane and the solver, is left free to
+settle between them. The regions are listed below, in um.
+
+=========================  ================================================  ==========  ==========
+Units                      Boxes (x1 y1 x2 y2)                               Held         Free area
+=========================  ================================================  ==========  ==========
+trk_rx, lin, sched         0 40 50 136; 26 136 50 224.1                      3,071 um^2  6,845 um^2
+regs, reset synchronizers  1.08 1.08 45 40                                   510 um^2    1,709 um^2
+lane0                      50 112.59 120 224.1                               4,316 um^2  7,806 um^2
+lane1                      200.016 1.08 275 88; 235 88 298.944 112.59        4,320 um^2  7,927 um^2
+norm, solver, res_tx       120 112.59 165 224.1; 165 112.59 198.936 136;     5,024 um^2  8,941 um^2
+                           165 185 198.936 224.1; 140 96 200.016 112.59;
+                           200.016 88 235 111.51
+=========================  ================================================  ==========  ==========
+
+The held area counts the scan flops, as placed. Global placement packs the
+die to a density of 0.62, and the area grows by about 9% from global
+placement to the final layout (r16: 18,440 to 20,153 um^2), so a fence must
+hold its cells at 0.57 or less. The fences hold between 0.30 and 0.56.
+Outside them lie 14,600 um^2 for the free logic, the macro wrappers and the
+pin channels. The channels and their mouths keep a partial blockage of 30%
+in global placement.
+
+Signals route on M2 to M7. Over a macro only M5 to M7 are free. After the
+25% reserve and the power straps, the layers give about 19 (M2), 21 (M3),
+16 (M4), 15 (M5), 10 (M6) and 10 (M7) tracks per um, 45 horizontal and 46
+vertical in all, and 10 horizontal and 25 vertical over a macro. The buses
+cross the plan's boundaries as listed below.
+
+==========================================  ============================  ===========  ================
+Crossing                                    Bits                          Tracks       Layers
+==========================================  ============================  ===========  ================
+lane 0 to the hub, x = 120,                 528 to 1,968 hand-over,       5,000        M2, M4, M6
+y 112.6 to 224.1                            84 norm, 76 vertex loads
+lane 1 to the hub, x = 200.016, through     528 to 1,968 hand-over,       1,200 + 850  M2, M4, M6;
+the band y 86 to 112.6 and over the         84 norm, 76 vertex loads,                  M6 over the
+track store                                 329 track rows                             macros
+the same, north across y = 112.59,          the hand-over, norm and       2,700        M3, M5, M7
+x 140 to 198.9                              vertex loads
+track-store mouths to lane 0,               329 track rows                6,900        M3, M5, M7
+y = 112.59, x 50 to 200
+==========================================  ============================  ===========  ================
+
+The hand-over counts 528 bits a lane when the candidate muxes settle beside
+the lane and 1,968 when they settle at the solver. Lane 1's buses turn the
+inner corner: they leave the east arm westwards through the band above the
+track store, or over it on M6, and climb north into the hub. With the
+muxes beside lane 1 they need about 1,070 of the 2,050 tracks there, and
+with the muxes at the solver about 2,500, which does not fit. The plan
+therefore relies on the placer keeping the muxes beside the lanes, which
+global route shows (r17). The pin channels carry each pair's read data and
+its registered write inputs as in release 1.0, whose channels routed
+clean.
 
 Synthesis names only the registers, clock gates and macro wrappers after
 their unit, so a unit's place is judged by those cells. A unit is in its
-region when its centroid lies within 10 um of the region and at least 80%
-of its cells lie within 20 um of it. A unit may therefore spread into its
-neighbours' edges but not settle in another region.
+region when its centroid lies within 10 um of the region's boxes and at
+least 80% of its cells lie within 20 um of them. A unit may therefore
+spread into its neighbours' edges but not settle in another region.
 
 10.3 Pins
 ---------

@@ -34,8 +34,7 @@ set dont_use          {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 # The outline is frozen: a 4:3 rectangle less its north-east corner, a third
 # of the width by half the height. The floorplan stops when the synthesized
 # netlist no longer fills the L to within a point of the starting
-# utilization. All region edges below are those of the plan's 252 um wide
-# outline and are scaled to the real width.
+# utilization. Every position below is in um on this die.
 set die_width         300.024
 set die_height        225.180
 set notch_width       100.008
@@ -43,7 +42,6 @@ set notch_height      112.590
 set start_utilization 0.53
 set utilization_band  0.01
 set aspect            0.75
-set plan_width        252.0
 set core_margin       1.08
 set site              asap7sc7p5t
 set tap_cell          TAPCELL_ASAP7_75t_R
@@ -66,17 +64,15 @@ set pair_gap          2.0
 set channel_density   30
 set channel_mouth     6.0
 set sliver_height     14.0
-set tstore_west       40.0
-set north_arm_x       40.0
-set hub_width         28.0
-set vstate_lift       20.0
+set tstore_west       70.632
+set vstate_bottom     137.0
 
 # ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
 set pin_pitch         0.384
-set clock_pin_x       110.0
-set result_pin_start  2.0
+set clock_pin_x       130.963
+set result_pin_start  2.381
 set notch_pin_inset   0.096
 
 # ---------------------------------------------------------------------------
@@ -95,18 +91,29 @@ set signal_layers     M2-M7
 set route_reserve     0.25
 set place_density     0.62
 
-# Unit fences (um on the frozen die), for global placement only. A fence
-# holds the whole of its units, registers and logic, or only their named
-# cells. The unnamed cells within three levels of the vertex state's read
-# data count as u_vstate and are held east of the macro, on the side that
-# its pins face, because their wires otherwise cross the macro on M6 and
-# overflow at its pin edges. Fences that held the lanes, the hub and the
-# west column in their regions overflowed global routing (run record r09).
-set reader_depth      3
-set unit_fences {
-  vstate_readers named {u_vstate}
-                 {166.6  112.6  199.0  184.0}
+# Unit regions (specification, section 10.2): name, instance prefixes and
+# boxes. Units that share their boxes share one fence in global placement.
+# A fence holds the unit's registers and the logic that they alone feed
+# and are fed by. Reset, settings and step control reach every unit, so
+# logic that they feed stays with the unit whose data it carries.
+set unit_regions {
+  trk_rx  {u_trk_rx}  {{0 40 50 136} {26 136 50 224.1}}
+  lin     {u_lin}     {{0 40 50 136} {26 136 50 224.1}}
+  sched   {u_sched}   {{0 40 50 136} {26 136 50 224.1}}
+  regs    {u_regs u_reg_rst_sync u_core_rst_sync u_core_rst_seen_sync}
+                      {{1.08 1.08 45 40}}
+  lane0   {u_lane0 u_lane0_gate}
+                      {{50 112.59 120 224.1}}
+  lane1   {u_lane1 u_lane1_gate}
+                      {{200.016 1.08 275 88} {235 88 298.944 112.59}}
+  norm    {u_norm}    {{120 112.59 165 224.1} {165 112.59 198.936 136} {165 185 198.936 224.1}
+                       {140 96 200.016 112.59} {200.016 88 235 111.51}}
+  solver  {u_solver}  {{120 112.59 165 224.1} {165 112.59 198.936 136} {165 185 198.936 224.1}
+                       {140 96 200.016 112.59} {200.016 88 235 111.51}}
+  res_tx  {u_res_tx}  {{120 112.59 165 224.1} {165 112.59 198.936 136} {165 185 198.936 224.1}
+                       {140 96 200.016 112.59} {200.016 88 235 111.51}}
 }
+set fence_ignored     {u_regs u_reg_rst_sync u_core_rst_sync u_core_rst_seen_sync u_sched}
 
 # ---------------------------------------------------------------------------
 # Scan

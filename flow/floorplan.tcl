@@ -38,7 +38,6 @@ set width   $die_width
 set height  $die_height
 set notch_x [expr {$width - $notch_width}]
 set notch_y [expr {$height - $notch_height}]
-set scale   [expr {$width / $plan_width}]
 
 set l_die       [expr {$width * $height - $notch_width * $notch_height}]
 set used        [expr {$cell_area + $macro_area}]

@@ -66,7 +66,7 @@ set low_y  [on_grid $core_margin 0.048 ceil]
 # abutted macros' M4 blockages break the spacing rule.
 set tstore [find_macros $tstore_query 6]
 lassign [macro_size [lindex $tstore 0 end]] tstore_w tstore_h
-set x [expr {$tstore_west * $scale}]
+set x $tstore_west
 set channels {}
 foreach index {0 1 2} {
   foreach entry $tstore {
@@ -87,8 +87,8 @@ set tstore_top [expr {$low_y + $tstore_h + $macro_halo}]
 # Weight stores: each lane's four macros against its arm's outer edge
 # ---------------------------------------------------------------------------
 # Two mirrored pairs stacked on one pin channel, 25 x 86 um, a buffer to a
-# pair. Lane 0 sits in the north arm against the north edge, lane 1 in the
-# east arm against the east edge. The macros' pins reach within 0.05 um of
+# pair. Lane 0's stack stands in the north-west corner, at the far end of
+# the north arm, and lane 1's against the east edge of the east arm. The macros' pins reach within 0.05 um of
 # their north and south edges, so the pairs stand a gap apart: abutted, the
 # M4 wires to the end pins of one macro broke the spacing rule against the
 # other's blockage.
@@ -97,7 +97,7 @@ lassign [macro_size [lindex $wstore 0 end]] wstore_w wstore_h
 set wstore_pitch [on_grid [expr {$wstore_h + $stack_gap}] 0.048 ceil]
 set stack_w [expr {2 * $wstore_w + $pin_channel}]
 set stack_h [expr {$wstore_pitch + $wstore_h}]
-set stack_origin(0) [list [on_grid [expr {$north_arm_x * $scale}] 0.054 ceil] \
+set stack_origin(0) [list [on_grid $core_margin 0.054 ceil] \
                           [on_grid [expr {$height - $core_margin - $stack_h}] 0.048 floor]]
 set stack_origin(1) [list [on_grid [expr {$width - $core_margin - $stack_w - 0.054}] 0.054 floor] $low_y]
 foreach entry $wstore {
@@ -139,12 +139,12 @@ if {$strip_high - $strip_low < $sliver_height} {
 }
 
 # ---------------------------------------------------------------------------
-# Vertex state: north arm, just west of the hub
+# Vertex state: against the notch, north of the result pins
 # ---------------------------------------------------------------------------
-# Turned east so that its pins face the solver and the result transmitter.
+# Its pins face west, towards the solver and the result transmitter, and its
+# east edge is flush with the notch, so that no wire has to pass east of it.
 set vstate [find_macros $vstate_query 1]
 set inst [lindex $vstate 0 end]
 lassign [macro_size $inst] vstate_w vstate_h
-set x [expr {$notch_x - $core_margin - $hub_width * $scale - $vstate_w}]
-set y [expr {max($notch_y + $vstate_lift * $scale, $tstore_top + $sliver_height + $macro_halo)}]
-put_macro $inst $x [on_grid $y 0.048 ceil] MY
+set x [on_grid [expr {$notch_x - $core_margin - $vstate_w}] 0.054 floor]
+put_macro $inst $x $vstate_bottom R0

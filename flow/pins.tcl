@@ -63,7 +63,7 @@ pins_up $track_link 0 [expr {$height / 2 - $span / 2}] -1
 # tracks short of the edge.
 set result_link [port_names {res_valid res_ready res_first res_last res_data*}]
 set half [expr {[llength $result_link] / 2}]
-set start [expr {$result_pin_start * $scale}]
+set start $result_pin_start
 pins_up    [lrange $result_link 0 [expr {$half - 1}]] [expr {$notch_x - $notch_pin_inset}] \
   [expr {$notch_y + $start}] 1
 pins_east  [lrange $result_link $half end] [expr {$notch_x + $start}] [expr {$notch_y - $notch_pin_inset}] 1
@@ -74,7 +74,7 @@ pins_east  [lrange $result_link $half end] [expr {$notch_x + $start}] [expr {$no
 # ---------------------------------------------------------------------------
 set x [pins_east [port_names {reg_clk reg_rst_n reg_req reg_we reg_ack reg_addr* reg_wdata* reg_rdata*}] 2.0 0 -1]
 pins_east [port_names {rst_n}] [expr {$x + 1.0}] 0 -1
-pins_east [port_names {clk}] [expr {$clock_pin_x * $scale}] 0 -1
+pins_east [port_names {clk}] $clock_pin_x 0 -1
 pins_east [port_names {test_mode scan_en scan_in* scan_out*}] [expr {$notch_x + 2.0}] 0 -1
 
 set unplaced [lmap term [$block getBTerms] {

@@ -19,83 +19,120 @@ source flow/report.tcl
 # ---------------------------------------------------------------------------
 # Unit fences
 # ---------------------------------------------------------------------------
-# Synthesis names only a unit's registers and clock gates. Each unnamed cell
-# joins the unit of the first named cell that it reaches through its fanout,
-# found by a walk back from the named cells of every unit at once.
-set unit_of {}
-set queue {}
-foreach inst [$block getInsts] {
-  if {[$inst isFixed] || ![regexp {^(u_[^.]+)\.} [$inst getName] -> unit]} continue
-  dict set unit_of $inst $unit
-  lappend queue $inst
-}
-for {set next 0} {$next < [llength $queue]} {incr next} {
-  set inst [lindex $queue $next]
-  set unit [dict get $unit_of $inst]
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || $driver eq ""} continue
-    set source [$driver getInst]
-    if {[$source isFixed] || [dict exists $unit_of $source]} continue
-    dict set unit_of $source $unit
-    lappend queue $source
-  }
+# Synthesis names only a unit's registers and clock gates. An unnamed cell
+# joins a unit's fence when every named cell that its output reaches and
+# every named cell that reaches its inputs belong to that unit, the ignored
+# sources aside. The rest, such as the muxes between two units, is free to
+# settle between them.
+set units {}
+set unit_bit {}
+foreach {name prefixes boxes} $unit_regions {
+  foreach prefix $prefixes { dict set unit_bit $prefix [expr {1 << [llength $units]}] }
+  lappend units $name
 }
 
-# The vertex state's readers: the cells within a few levels of logic of its
-# read data. Held beside its pins, they narrow the read data down before it
-# leaves, so that fewer wires cross the macro.
-lassign $vstate_query vstate_master vstate_pattern
-set front {}
-foreach macro [$block getInsts] {
-  if {[[$macro getMaster] getName] eq $vstate_master && [regexp -- $vstate_pattern [$macro getName]]} {
-    lappend front $macro
-  }
+proc unit_prefix {inst} {
+  if {[regexp {^(u_[^.]+)\.} [$inst getName] -> prefix]} { return $prefix }
+  return ""
 }
-for {set level 0} {$level < $reader_depth} {incr level} {
-  set next {}
-  foreach inst $front {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+
+proc signal_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $net eq "" || [$net getSigType] ne "SIGNAL"} { return "" }
+  if {[[$iterm getMTerm] getName] in {CLK clk}} { return "" }
+  return $net
+}
+
+# feeds: the units whose named cells a cell reaches; fed: those that reach it
+set feeds {}
+set fed {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed]} continue
+  set prefix [unit_prefix $inst]
+  if {$prefix eq "" || ![dict exists $unit_bit $prefix]} continue
+  set bit [dict get $unit_bit $prefix]
+  foreach iterm [$inst getITerms] {
+    set net [signal_net $iterm]
+    if {$net eq ""} continue
+    if {[$iterm isInputSignal]} {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && $driver ne ""} { lappend start_feeds($bit) [$driver getInst] }
+    } elseif {[$iterm isOutputSignal] && $prefix ni $fence_ignored} {
       foreach load [$net getITerms] {
-        set reader [$load getInst]
-        if {[$reader isFixed] || [string match u_* [$reader getName]]} continue
-        if {[dict exists $unit_of $reader] && [dict get $unit_of $reader] eq "u_vstate"} continue
-        dict set unit_of $reader u_vstate
-        lappend next $reader
+        if {[$load isInputSignal]} { lappend start_fed($bit) [$load getInst] }
       }
     }
   }
-  set front $next
+}
+foreach {table direction} {feeds back fed forward} {
+  foreach bit [array names start_$table] {
+    set queue [set start_${table}($bit)]
+    for {set next 0} {$next < [llength $queue]} {incr next} {
+      set inst [lindex $queue $next]
+      if {[$inst isFixed] || [unit_prefix $inst] ne ""} continue
+      set mask [expr {[dict exists [set $table] $inst] ? [dict get [set $table] $inst] : 0}]
+      if {$mask & $bit} continue
+      dict set $table $inst [expr {$mask | $bit}]
+      foreach iterm [$inst getITerms] {
+        set net [signal_net $iterm]
+        if {$net eq ""} continue
+        if {$direction eq "back" && [$iterm isInputSignal]} {
+          set driver [$net getFirstOutput]
+          if {$driver ne "NULL" && $driver ne ""} { lappend queue [$driver getInst] }
+        } elseif {$direction eq "forward" && [$iterm isOutputSignal]} {
+          foreach load [$net getITerms] {
+            if {[$load isInputSignal]} { lappend queue [$load getInst] }
+          }
+        }
+      }
+    }
+  }
 }
 
-# The fences hold their units in global placement only. They are closed to
-# every other cell, so buffers and the clock tree could not enter them later.
+# One fence for each set of boxes, holding every unit that names them
+proc fence_key {boxes} { lmap box $boxes { lmap v $box { expr {double($v)} } } }
+set fence_of {}
 set fences {}
-foreach {name members prefixes box} $unit_fences {
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[lmap v $box { expr {round($v * $dbu)} }]
-  set group [odb::dbGroup_create $region $name]
-  lappend fences $region $group
-  set count 0
-  set area 0.0
-  dict for {inst unit} $unit_of {
-    if {$unit ni $prefixes} continue
-    if {$members eq "named" && ![string match u_* [$inst getName]] && $unit ne "u_vstate"} continue
-    $group addInst $inst
-    incr count
-    set master [$inst getMaster]
-    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+foreach {name prefixes boxes} $unit_regions {
+  if {![dict exists $fence_of [fence_key $boxes]]} {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+      odb::dbBox_create $region {*}[lmap v $box { expr {round($v * $dbu)} }]
+    }
+    set group [odb::dbGroup_create $region $name]
+    dict set fence_of [fence_key $boxes] [list $region $group]
+    lappend fences $region $group
   }
-  if {!$count} { error "fences: no cell of $prefixes" }
-  lassign $box x1 y1 x2 y2
-  puts [format "fences: %-12s %6d cells, %7.1f um2 in %s, %.0f %% of its box" \
-          $name $count $area $box [expr {100 * $area / (($x2 - $x1) * ($y2 - $y1))}]]
+}
+set held_count {}
+set held_area {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed]} continue
+  set prefix [unit_prefix $inst]
+  if {$prefix ne ""} {
+    if {![dict exists $unit_bit $prefix]} continue
+    set bit [dict get $unit_bit $prefix]
+  } else {
+    if {![dict exists $feeds $inst]} continue
+    set bit [dict get $feeds $inst]
+    if {$bit & ($bit - 1)} continue
+    set sources [expr {[dict exists $fed $inst] ? [dict get $fed $inst] : 0}]
+    if {$sources & ~$bit} continue
+  }
+  set index 0
+  while {(1 << $index) != $bit} { incr index }
+  set unit [lindex $units $index]
+  lassign [dict get $fence_of [fence_key [lindex $unit_regions [expr {3 * $index + 2}]]]] region group
+  $group addInst $inst
+  set master [$inst getMaster]
+  dict incr held_count $unit
+  dict set held_area $unit [expr {([dict exists $held_area $unit] ? [dict get $held_area $unit] : 0) \
+                                  + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+foreach {name prefixes boxes} $unit_regions {
+  if {![dict exists $held_count $name]} { error "fences: no cell of $name" }
+  puts [format "fences: %-8s %6d cells, %7.1f um2" $name [dict get $held_count $name] [dict get $held_area $name]]
 }
 
 # ---------------------------------------------------------------------------
