@@ -119,10 +119,14 @@ acc_clear.
 
 sched pulses ``sol_start`` with ``sol_step[2:0]`` and ``sol_parity`` when
 the step's last accumulation is done. The solver reads each candidate's
-sums through ``ho_cand[2:0]``; the top selects the lane, which returns
-``ho_sa`` (6 x 48), ``ho_sb`` (3 x 48), ``ho_sw`` (24) and ``ho_vtx`` (72)
-combinationally from its registers. The solver starts a candidate every 12
-cycles or fewer, with a latency of 24 or fewer, and for each candidate
+sums through ``ho_cand[2:0]``. Each lane registers the sums of its
+candidate ``ho_cand[1:0]`` every cycle and returns them as ``ho_sa``
+(6 x 48), ``ho_sb`` (3 x 48), ``ho_sw`` (24) and ``ho_vtx`` (72), and the
+top selects the lane by ``ho_cand[2]``. The sums of a candidate therefore
+reach the solver one cycle after ``ho_cand`` shows it, and only 528 bits
+leave each lane, which lets the lanes stand in the arms of the floorplan
+(specification, section 10.2). The solver starts a candidate every 12
+cycles, 23 cycles before its write, and for each candidate
 writes the vertex (section 2.4) and its vertex-state row (``vs_we``,
 ``vs_addr[5:0]``, ``vs_data[255:0]``). It pulses ``sol_done`` with the
 eighth write, and keeps each candidate's singular history for the status

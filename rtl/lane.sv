@@ -441,16 +441,18 @@ module lane
   // --------------------------------------------------------------------------
   assign lane_busy = (fifo_count != '0) || (|acc_step) || ring_turn;
 
-  always_comb begin
+  // The hand-over leaves the lane through a register, so that one
+  // candidate's sums cross to the solver at the inner corner, not all four.
+  // The solver captures them one cycle after it changes ho_cand.
+  always_ff @(posedge clk) begin
     for (int i = 0; i < 6; i++) begin
-      ho_sa[ACC_W*i +: ACC_W] = ACC_W'(ring_ab[ho_cand][i]);
+      ho_sa[ACC_W*i +: ACC_W] <= ACC_W'(ring_ab[ho_cand][i]);
     end
     for (int i = 0; i < 3; i++) begin
-      ho_sb[ACC_W*i +: ACC_W] = ACC_W'(ring_ab[ho_cand][6 + i]);
+      ho_sb[ACC_W*i +: ACC_W] <= ACC_W'(ring_ab[ho_cand][6 + i]);
     end
+    ho_sw <= ring_w[ho_cand];
+    ho_vtx <= vertex[ho_cand];
   end
-
-  assign ho_sw = ring_w[ho_cand];
-  assign ho_vtx = vertex[ho_cand];
 
 endmodule

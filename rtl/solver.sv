@@ -52,9 +52,10 @@ module solver
   // --------------------------------------------------------------------------
   // Sequencing
   // --------------------------------------------------------------------------
-  // Edge En counts from the first cycle in which ho_cand shows a candidate.
-  // Candidates start INTERVAL cycles apart, so a register loaded once per
-  // candidate holds its value for INTERVAL cycles.
+  // The lanes register the hand-over, so a candidate's sums arrive one cycle
+  // after ho_cand shows it. Edge En counts from the cycle in which they
+  // arrive. Candidates start INTERVAL cycles apart, so a register loaded
+  // once per candidate holds its value for INTERVAL cycles.
   logic                busy;
   logic [3:0]          phase;
   logic [CAND_W-1:0]   cand;
@@ -63,7 +64,7 @@ module solver
   logic [2:0]          step_q;
   logic                parity_q;
 
-  assign start = busy && (phase == 4'd0);
+  assign start = busy && (phase == 4'd1);
   assign ho_cand = cand;
 
   always_ff @(posedge clk) begin

@@ -165,6 +165,7 @@ module tb_lane;
       end
       for (int c = 0; c < CPL; c++) begin
         ho_cand = LCAND_W'(c);
+        @(posedge clk);
         #0.1;
         if ({ho_sw, ho_sb, ho_sa} !== vsum[4*s + c]) begin
           $display("ERROR step %0d cand %0d: sums differ", s, c);

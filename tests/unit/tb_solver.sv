@@ -39,10 +39,13 @@ module tb_solver;
 
   always #0.5 clk = ~clk;
 
-  assign ho_sa = cur[ho_cand][SA_W-1:0];
-  assign ho_sb = cur[ho_cand][SA_W +: SB_W];
-  assign ho_sw = cur[ho_cand][SA_W + SB_W +: SW_W];
-  assign ho_vtx = cur[ho_cand][SA_W + SB_W + SW_W +: VTX3_W];
+  // Lanes: the hand-over is registered
+  always @(posedge clk) begin
+    ho_sa <= cur[ho_cand][SA_W-1:0];
+    ho_sb <= cur[ho_cand][SA_W +: SB_W];
+    ho_sw <= cur[ho_cand][SA_W + SB_W +: SW_W];
+    ho_vtx <= cur[ho_cand][SA_W + SB_W + SW_W +: VTX3_W];
+  end
 
   int runs;
   int errors = 0;
@@ -64,7 +67,7 @@ module tb_solver;
     end
   end
 
-  // First cycle on ho_cand
+  // Cycle in which a candidate's sums arrive
   always @(posedge clk) begin
     if (dut.start) begin
       first_ho[ho_cand] <= cycle;
