@@ -214,11 +214,9 @@ define run_stage
 	@cat $(BUILD)/logs/$(2).time
 endef
 
-# Layout pictures of the placed and the routed design for the README, and
-# the congestion map of the global route around the notch's inner corner,
+# Layout pictures of the placed and the routed design for the README,
 # drawn by OpenROAD's viewer without a display.
 OPENROAD     ?= openroad
-INNER_CORNER := 140 60 260 170
 PICTURE       = env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(BUILD) \
                 PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WIRES=$(3) PICTURE_CONGESTION=$(4) PICTURE_AREA="$(5)" \
                 $(OPENROAD) -no_splash flow/picture.tcl \
@@ -227,10 +225,15 @@ PICTURE       = env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) RESUL
 # config.tcl's unit_regions, drawn by KLayout's Python module.
 UNIT_PICTURE  = $(PYTHON) flow/unit_picture.py --def $(1) --png $(2) --config flow/config.tcl --platform $(PLATFORM_DIR) \
                 > $(BUILD)/logs/unit_picture.log 2>&1 || { tail -20 $(BUILD)/logs/unit_picture.log; exit 1; }
+# The gcell edges over capacity in the global router's congestion report,
+# drawn from the report itself, because routing the layout again in the
+# viewer is far too slow when it is congested.
+CONGESTION_PICTURE = $(PYTHON) flow/congestion_picture.py --def $(1) --report $(2) --png $(3) --platform $(PLATFORM_DIR) \
+                > $(BUILD)/logs/congestion_picture.log 2>&1 || { tail -20 $(BUILD)/logs/congestion_picture.log; exit 1; }
 pictures: $(BUILD)/3_2_place_dp.odb $(BUILD)/5_1_grt.odb $(BUILD)/6_final.odb
 	@mkdir -p $(BUILD)/logs
 	$(call PICTURE,$(BUILD)/3_2_place_dp.def,doc/images/placed.png,0,0,)
-	$(call PICTURE,$(BUILD)/5_1_grt.def,doc/images/congestion.png,0,1,$(INNER_CORNER))
+	$(call CONGESTION_PICTURE,$(BUILD)/5_1_grt.def,$(BUILD)/reports/congestion.rpt,doc/images/congestion.png)
 	$(call PICTURE,$(BUILD)/6_final.def,doc/images/routed.png,1,0,)
 	$(call UNIT_PICTURE,$(BUILD)/3_2_place_dp.def,doc/images/units.png)
 
