@@ -53,7 +53,8 @@ module lane_hold_monitor (
 endmodule
 
 // Lane registers by group: loaded from inputs, sequencer and valid chain,
-// chi-square stages 2 to 5 and 6 to 7, accumulator and weight store port
+// chi-square stages 2 to 5, chi-square stages 6 to 7 with the hand-over,
+// accumulator and weight store port
 bind lane lane_hold_monitor u_lane_hold (
   .clk         (clk),
   .inputs      ({vertex[0], vertex[1], vertex[2], vertex[3], row_j[0],
@@ -71,7 +72,7 @@ bind lane lane_hold_monitor u_lane_hold (
                  res0_4, res1_4, excl_4, cand_4, t_5[0], t_5[1], res0_5,
                  res1_5, excl_5, cand_5}),
   .late        ({chi_product[0], chi_product[1], excl_6, cand_6, chi_value,
-                 chi_cand}),
+                 chi_cand, ho_sa, ho_sb, ho_sw, ho_vtx}),
   .accumulator ({fifo_wr, fifo_rd, fifo_count, acc_step, mult_weight,
                  mult_term[0], mult_term[1], mult_term[2], mult_term[3],
                  mult_term[4], mult_term[5], mult_term[6], mult_term[7],
