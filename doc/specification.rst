@@ -592,20 +592,18 @@ goals from the freeze on.
 10.2 Regions and macros
 -----------------------
 
-The floorplan is planned from the connections of the frozen netlist. ``make
+The floorplan is planned from the connections of the netlist. ``make
 connections`` counts, for each pair of units, macro groups and pin groups,
 the bits of a register, macro output or input pin of one that reach a
-register, macro input or output pin of the other through logic alone. It
-also gives the standard-cell area of each unit. The widest connections are
+register, macro input or output pin of the other through logic alone, and
+gives the standard-cell area of each unit. The widest connections are
 listed below (run r17).
 
 ==========  ==========  ======  ====================================================
 From        To          Bits    Carries
 ==========  ==========  ======  ====================================================
-lane0       solver      1,968   hand-over sums and vertices of four candidates
-lane1       solver      1,968   the same; the solver selects a candidate and a lane
-tstore      lane0       658     row_data of both banks, 2 x 329, muxed by fit_bank
-tstore      lane1       658     the same
+tstore      lane0/1     658     row_data of both banks, 2 x 329, to each lane
+lane0/1     solver      528     the registered hand-over of one candidate
 trk_rx      sched       417     event header fields and seed vertices
 lin         tstore      337     fill_row, fill_addr and fill_we
 solver      vstate      263     vertex-state rows
@@ -613,23 +611,27 @@ vstate      regs        257     register-port reads of the vertex state
 vstate      res_tx      256     step-5 rows for the result packet
 regs        sched       202     settings
 sched       regs        150     status and counters
-wstore0     res_tx      129     weights for the result packet
-wstore1     res_tx      129     the same
-solver      lane0/1     76      vertex loads
+wstore0/1   res_tx      129     weights for the result packet
+solver      lane0/1     78      vertex loads and ho_cand
 lane0/1     wstore0/1   73      weight writes
 norm        lane0/1     65      weights
 lane0/1     norm        19      chi-squares
 ==========  ==========  ======  ====================================================
 
-The lanes' hand-over to the solver is three times as wide as any other bus,
-so the solver lies between the two lanes, at the inner corner, with norm
-and res_tx, whose pins are on the notch. The track store feeds both lanes
-and lies in the south band with its east end at the east arm, so that its
-read data leave the pin channels' mouths northwards to lane 0 and eastwards
-to lane 1. sched takes the event header from trk_rx and its settings from
-regs, so it lies in the west column with them, not at the hub. The vertex
-state stands against the notch's west edge, north of the result pins, with
-its pins towards the hub.
+Before the hand-over was registered in the lanes (design review, R38),
+each lane sent the sums of all four candidates, 1,968 bits, and no plan
+with lane 1 in the east arm routed (r17).
+
+The solver takes both lanes' hand-overs, so it lies between them in the
+hub, north of the track store and west of the notch. norm collects the
+chi-squares of both lanes and stands at the notch's inner corner, in the
+east arm beside lane 1. res_tx sits at the corner too, beside the result
+pins. The track store feeds both lanes from its pin channels' mouths: lane
+0 lies north of the first pair, and lane 1 takes the strip east of the
+track store as well as the east arm. sched takes the event header from
+trk_rx and its settings from regs, so it lies in the west column with
+them. The vertex state stands against the notch's west edge, north of the
+result pins, with its pins towards the hub.
 
 Every macro has its pins on its west edge on M4 and blocks M1 to M4. Macros
 are therefore placed in pairs, one mirrored, with their pins facing a
@@ -642,77 +644,71 @@ listed below in um from the die's south-west corner. Each has a halo of
 ==================  ====================  ====================  ========================
 Macros              x                     y                     Orientation
 ==================  ====================  ====================  ========================
-track store         70.632, 95.364,       1.104                 MY, R0 in each pair
-                    114.102, 138.834,
-                    157.572, 182.304
+track store         46.656, 71.388,       1.104                 MY, R0 in each pair
+                    90.126, 114.858,
+                    133.596, 158.328
                     (A0 B0 A1 B1 A2 B2)
-lane 0 weights      1.080, 17.442         138.048, 182.064      MY, R0
+lane 0 weights      45.684, 62.046        138.048, 182.064      MY, R0
 lane 1 weights      274.158, 290.520      1.104, 45.120         MY, R0
 vertex state        165.672               137.040               R0
 ==================  ====================  ====================  ========================
 
-The track store ends at x = 199.02, at the east arm. Lane 0's weight store
-fills the north-west corner of the west column, the far end of the north
-arm, and lane 1's stands against the east edge of the east arm. The vertex
-state's east edge is flush with the core edge beside the notch.
+The pin channels and their mouths, 6 um beyond the macros, keep a partial
+placement blockage of 30% in global placement, and so does an 8 um strip
+in front of the vertex state's 523 pins.
 
-The units are held by fences in global placement. A fence holds a unit's
-registers and clock gates and the logic that only they feed and are fed
-by. Reset, settings and step control from regs and sched reach every unit,
-so they do not count against this rule. The logic between two units, such
-as the hand-over muxes between a lane and the solver, is left free to
-settle between them. The regions are listed below, in um.
+The units are held by fences in global placement, because the placer
+keeps every other cell out of a region. The fences are removed after it,
+so that the clock tree and the repairs may place cells anywhere. A fence
+holds a unit's registers and clock gates, and the logic whose output
+reaches only that unit's registers. Logic that a macro's read data reach
+joins the fence of the unit that owns the macro, and the wrappers'
+registers do too: lane 0 and lane 1 own their weight stores and the solver
+owns the vertex state. The track store's readers go with the lane that
+they feed, and its shared bank muxes stay free. The regions are listed
+below in um, with the area that each fence held in r17 and the free area
+of its boxes.
 
-=========================  ================================================  ==========  ==========
-Units                      Boxes (x1 y1 x2 y2)                               Held         Free area
-=========================  ================================================  ==========  ==========
-trk_rx, lin, sched         0 40 50 136; 26 136 50 224.1                      3,071 um^2  6,845 um^2
-regs, reset synchronizers  1.08 1.08 45 40                                   510 um^2    1,709 um^2
-lane0                      50 112.59 120 224.1                               4,316 um^2  7,806 um^2
-lane1                      200.016 1.08 275 88; 235 88 298.944 112.59        4,320 um^2  7,927 um^2
-norm, solver, res_tx       120 112.59 165 224.1; 165 112.59 198.936 136;     5,024 um^2  8,941 um^2
-                           165 185 198.936 224.1; 140 96 200.016 112.59;
-                           200.016 88 235 111.51
-=========================  ================================================  ==========  ==========
+=====================  ==================================================  ==========  ==========  =======
+Units                  Boxes (x1 y1 x2 y2)                                 Held        Free        Share
+=====================  ==================================================  ==========  ==========  =======
+trk_rx, lin, sched     1.08 40 45.6 190                                    3,190 um^2  6,629 um^2  0.48
+regs, synchronizers    1.08 1.08 45.6 40                                   486 um^2    1,733 um^2  0.28
+lane0                  72.4 112.59 130 224.1; 45.6 100 80 136              4,798 um^2  7,484 um^2  0.64
+lane1                  176.5 1.08 200.016 96; 200.016 1.08 273.1 55;       4,814 um^2  8,161 um^2  0.59
+                       245 55 273.1 111.51; 273.1 96 298.944 111.51
+norm                   200.016 55 245 111.51                               1,375 um^2  2,541 um^2  0.54
+solver, res_tx         130 112.59 198.936 224.1; 80 100 200.016 112.59     3,892 um^2  7,525 um^2  0.52
+=====================  ==================================================  ==========  ==========  =======
 
-The held area counts the scan flops, as placed. Global placement packs the
-die to a density of 0.62, and the area grows by about 9% from global
-placement to the final layout (r16: 18,440 to 20,153 um^2), so a fence must
-hold its cells at 0.57 or less. The fences hold between 0.30 and 0.56.
-Outside them lie 14,600 um^2 for the free logic, the macro wrappers and the
-pin channels. The channels and their mouths keep a partial blockage of 30%
-in global placement.
+The held area counts the scan flops as placed. Outside the fences lie
+6,349 um^2 of the 40,423 um^2 that the macros leave, for the free logic,
+the track store's wrappers and the pin channels. The band from y = 86 to
+100 above the track store is left free as the mouths' zone, for the bank
+muxes and the wires that leave the channels. The lanes are packed
+densest, at up to 0.64 against the placement density of 0.62, and they
+hold their timing there (r17).
 
-Signals route on M2 to M7. Over a macro only M5 to M7 are free. After the
-25% reserve and the power straps, the layers give about 19 (M2), 21 (M3),
-16 (M4), 15 (M5), 10 (M6) and 10 (M7) tracks per um, 45 horizontal and 46
-vertical in all, and 10 horizontal and 25 vertical over a macro. The buses
-cross the plan's boundaries as listed below.
+Signals route on M2 to M7, and over a macro only M5 to M7 are free. After
+the power straps and the 25% reserve, the global router has about 12.8
+(M2), 19.8 (M3), 14.7 (M4), 14.1 (M5), 8.9 (M6) and 9.2 (M7) tracks per
+um, 36.4 horizontal and 43.1 vertical in all, and 8.9 horizontal and 23.3
+vertical over a macro. The main crossings are listed below.
 
-==========================================  ============================  ===========  ================
-Crossing                                    Bits                          Tracks       Layers
-==========================================  ============================  ===========  ================
-lane 0 to the hub, x = 120,                 528 to 1,968 hand-over,       5,000        M2, M4, M6
-y 112.6 to 224.1                            84 norm, 76 vertex loads
-lane 1 to the hub, x = 200.016, through     528 to 1,968 hand-over,       1,200 + 850  M2, M4, M6;
-the band y 86 to 112.6 and over the         84 norm, 76 vertex loads,                  M6 over the
-track store                                 329 track rows                             macros
-the same, north across y = 112.59,          the hand-over, norm and       2,700        M3, M5, M7
-x 140 to 198.9                              vertex loads
-track-store mouths to lane 0,               329 track rows                6,900        M3, M5, M7
-y = 112.59, x 50 to 200
-==========================================  ============================  ===========  ================
+=========================================  ==============================  ===========
+Crossing                                   Bits                            Tracks
+=========================================  ==============================  ===========
+lane 1 into the mouths' zone and the hub,  528 hand-over, 658 track rows,  2,330
+y = 96 (x 176.5 to 200), x = 200.016 (y    78 vertex loads, 64 weights
+96 to 111.5), and M6 over the track store  read out, 54 from sched
+lane 0 to the hub, x = 130                 528, 78, 84 to and from norm    4,060
+track rows to lane 0, from the mouths      658                             3,600
+north into lane 0, x 45.6 to 130
+=========================================  ==============================  ===========
 
-The hand-over counts 528 bits a lane when the candidate muxes settle beside
-the lane and 1,968 when they settle at the solver. Lane 1's buses turn the
-inner corner: they leave the east arm westwards through the band above the
-track store, or over it on M6, and climb north into the hub. With the
-muxes beside lane 1 they need about 1,070 of the 2,050 tracks there, and
-with the muxes at the solver about 2,500, which does not fit. The plan
-therefore relies on the placer keeping the muxes beside the lanes, which
-global route shows (r17). The pin channels carry each pair's read data and
-its registered write inputs as in release 1.0, whose channels routed
-clean.
+The buses that turn the inner corner are lane 1's hand-over to the solver
+and norm's exchange with lane 0. They cross the band north of the track
+store.
 
 Synthesis names only the registers, clock gates and macro wrappers after
 their unit, so a unit's place is judged by those cells. A unit is in its

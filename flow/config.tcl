@@ -64,7 +64,8 @@ set pair_gap          2.0
 set channel_density   30
 set channel_mouth     6.0
 set sliver_height     14.0
-set tstore_west       70.632
+set tstore_west       46.656
+set wstore0_west      45.684
 set vstate_bottom     137.0
 
 # ---------------------------------------------------------------------------
@@ -93,27 +94,32 @@ set place_density     0.62
 
 # Unit regions (specification, section 10.2): name, instance prefixes and
 # boxes. Units that share their boxes share one fence in global placement.
-# A fence holds the unit's registers and the logic that they alone feed
-# and are fed by. Reset, settings and step control reach every unit, so
-# logic that they feed stays with the unit whose data it carries.
+# A fence holds the unit's registers and the logic that feeds only them,
+# unless a macro's read data reach it.
 set unit_regions {
-  trk_rx  {u_trk_rx}  {{0 40 50 136} {26 136 50 224.1}}
-  lin     {u_lin}     {{0 40 50 136} {26 136 50 224.1}}
-  sched   {u_sched}   {{0 40 50 136} {26 136 50 224.1}}
+  trk_rx  {u_trk_rx}  {{1.08 40 45.6 190}}
+  lin     {u_lin}     {{1.08 40 45.6 190}}
+  sched   {u_sched}   {{1.08 40 45.6 190}}
   regs    {u_regs u_reg_rst_sync u_core_rst_sync u_core_rst_seen_sync}
-                      {{1.08 1.08 45 40}}
+                      {{1.08 1.08 45.6 40}}
   lane0   {u_lane0 u_lane0_gate}
-                      {{50 112.59 120 224.1}}
+                      {{72.4 112.59 130 224.1} {45.6 100 80 136}}
   lane1   {u_lane1 u_lane1_gate}
-                      {{200.016 1.08 275 88} {235 88 298.944 112.59}}
-  norm    {u_norm}    {{120 112.59 165 224.1} {165 112.59 198.936 136} {165 185 198.936 224.1}
-                       {140 96 200.016 112.59} {200.016 88 235 111.51}}
-  solver  {u_solver}  {{120 112.59 165 224.1} {165 112.59 198.936 136} {165 185 198.936 224.1}
-                       {140 96 200.016 112.59} {200.016 88 235 111.51}}
-  res_tx  {u_res_tx}  {{120 112.59 165 224.1} {165 112.59 198.936 136} {165 185 198.936 224.1}
-                       {140 96 200.016 112.59} {200.016 88 235 111.51}}
+                      {{176.5 1.08 200.016 96} {200.016 1.08 273.1 55} {245 55 273.1 111.51}
+                       {273.1 96 298.944 111.51}}
+  norm    {u_norm}    {{200.016 55 245 111.51}}
+  solver  {u_solver}  {{130 112.59 198.936 224.1} {80 100 200.016 112.59}}
+  res_tx  {u_res_tx}  {{130 112.59 198.936 224.1} {80 100 200.016 112.59}}
 }
-set fence_ignored     {u_regs u_reg_rst_sync u_core_rst_sync u_core_rst_seen_sync u_sched}
+
+# The macro wrappers' registers and the logic that a macro's read data reach
+# join the fence of the unit named beside the macro group, if any.
+set macro_groups {
+  u_tstore  {}
+  u_wstore0 lane0
+  u_wstore1 lane1
+  u_vstate  solver
+}
 
 # ---------------------------------------------------------------------------
 # Scan

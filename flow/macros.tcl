@@ -87,8 +87,8 @@ set tstore_top [expr {$low_y + $tstore_h + $macro_halo}]
 # Weight stores: each lane's four macros against its arm's outer edge
 # ---------------------------------------------------------------------------
 # Two mirrored pairs stacked on one pin channel, 25 x 86 um, a buffer to a
-# pair. Lane 0's stack stands in the north-west corner, at the far end of
-# the north arm, and lane 1's against the east edge of the east arm. The macros' pins reach within 0.05 um of
+# pair. Lane 0's stack stands against the north edge between lane 0 and the
+# hub, and lane 1's against the east edge of the east arm. The macros' pins reach within 0.05 um of
 # their north and south edges, so the pairs stand a gap apart: abutted, the
 # M4 wires to the end pins of one macro broke the spacing rule against the
 # other's blockage.
@@ -97,7 +97,7 @@ lassign [macro_size [lindex $wstore 0 end]] wstore_w wstore_h
 set wstore_pitch [on_grid [expr {$wstore_h + $stack_gap}] 0.048 ceil]
 set stack_w [expr {2 * $wstore_w + $pin_channel}]
 set stack_h [expr {$wstore_pitch + $wstore_h}]
-set stack_origin(0) [list [on_grid $core_margin 0.054 ceil] \
+set stack_origin(0) [list [on_grid $wstore0_west 0.054 ceil] \
                           [on_grid [expr {$height - $core_margin - $stack_h}] 0.048 floor]]
 set stack_origin(1) [list [on_grid [expr {$width - $core_margin - $stack_w - 0.054}] 0.054 floor] $low_y]
 foreach entry $wstore {
@@ -148,3 +148,8 @@ set inst [lindex $vstate 0 end]
 lassign [macro_size $inst] vstate_w vstate_h
 set x [on_grid [expr {$notch_x - $core_margin - $vstate_w}] 0.054 floor]
 put_macro $inst $x $vstate_bottom R0
+
+# Its 523 pins want the cells in front of them thin, like a pin channel's.
+set channel [list [expr {$x - $macro_halo - $pin_channel}] $vstate_bottom $x [expr {$vstate_bottom + $vstate_h}]]
+create_blockage -region $channel -max_density $channel_density
+puts [format "macros: pin channel %.3f %.3f %.3f %.3f at %d %% density" {*}$channel $channel_density]

@@ -20,15 +20,22 @@ source flow/report.tcl
 # Unit fences
 # ---------------------------------------------------------------------------
 # Synthesis names only a unit's registers and clock gates. An unnamed cell
-# joins a unit's fence when every named cell that its output reaches and
-# every named cell that reaches its inputs belong to that unit, the ignored
-# sources aside. The rest, such as the muxes between two units, is free to
-# settle between them.
-set units {}
+# joins the fence of the macro group whose read data alone reach it, if that
+# group has one, or else the fence of the unit whose named cells alone it
+# reaches. Logic that feeds several units, such as the track store's shared
+# bank muxes, stays free and settles between the fences.
+set unit_names {}
 set unit_bit {}
 foreach {name prefixes boxes} $unit_regions {
-  foreach prefix $prefixes { dict set unit_bit $prefix [expr {1 << [llength $units]}] }
-  lappend units $name
+  foreach prefix $prefixes { dict set unit_bit $prefix [expr {1 << [llength $unit_names]}] }
+  lappend unit_names $name
+}
+set source_bit $unit_bit
+set macro_home {}
+foreach {prefix home} $macro_groups {
+  set bit [expr {1 << ([llength $unit_names] + [dict size $macro_home])}]
+  dict set source_bit $prefix $bit
+  dict set macro_home $bit [expr {$home eq "" ? 0 : 1 << [lsearch $unit_names $home]}]
 }
 
 proc unit_prefix {inst} {
@@ -43,23 +50,23 @@ proc signal_net {iterm} {
   return $net
 }
 
-# feeds: the units whose named cells a cell reaches; fed: those that reach it
+# feeds: the units whose named cells a cell reaches; fed: the macro groups
+# that reach it
 set feeds {}
 set fed {}
 foreach inst [$block getInsts] {
-  if {[$inst isFixed]} continue
   set prefix [unit_prefix $inst]
-  if {$prefix eq "" || ![dict exists $unit_bit $prefix]} continue
-  set bit [dict get $unit_bit $prefix]
+  if {$prefix eq "" || ![dict exists $source_bit $prefix]} continue
+  set source [dict get $source_bit $prefix]
   foreach iterm [$inst getITerms] {
     set net [signal_net $iterm]
     if {$net eq ""} continue
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && ![$inst isFixed] && [dict exists $unit_bit $prefix]} {
       set driver [$net getFirstOutput]
-      if {$driver ne "NULL" && $driver ne ""} { lappend start_feeds($bit) [$driver getInst] }
-    } elseif {[$iterm isOutputSignal] && $prefix ni $fence_ignored} {
+      if {$driver ne "NULL" && $driver ne ""} { lappend start_feeds([dict get $unit_bit $prefix]) [$driver getInst] }
+    } elseif {[$iterm isOutputSignal] && [dict exists $macro_home $source]} {
       foreach load [$net getITerms] {
-        if {[$load isInputSignal]} { lappend start_fed($bit) [$load getInst] }
+        if {[$load isInputSignal]} { lappend start_fed($source) [$load getInst] }
       }
     }
   }
@@ -111,18 +118,21 @@ foreach inst [$block getInsts] {
   if {[$inst isFixed]} continue
   set prefix [unit_prefix $inst]
   if {$prefix ne ""} {
-    if {![dict exists $unit_bit $prefix]} continue
-    set bit [dict get $unit_bit $prefix]
+    if {![dict exists $source_bit $prefix]} continue
+    set bit [dict get $source_bit $prefix]
+    if {[dict exists $macro_home $bit]} { set bit [dict get $macro_home $bit] }
+    if {!$bit} continue
   } else {
-    if {![dict exists $feeds $inst]} continue
-    set bit [dict get $feeds $inst]
-    if {$bit & ($bit - 1)} continue
+    set targets [expr {[dict exists $feeds $inst] ? [dict get $feeds $inst] : 0}]
     set sources [expr {[dict exists $fed $inst] ? [dict get $fed $inst] : 0}]
-    if {$sources & ~$bit} continue
+    set bit 0
+    if {$sources && !($sources & ($sources - 1))} { set bit [dict get $macro_home $sources] }
+    if {!$bit && $targets && !($targets & ($targets - 1))} { set bit $targets }
+    if {!$bit} continue
   }
   set index 0
   while {(1 << $index) != $bit} { incr index }
-  set unit [lindex $units $index]
+  set unit [lindex $unit_names $index]
   lassign [dict get $fence_of [fence_key [lindex $unit_regions [expr {3 * $index + 2}]]]] region group
   $group addInst $inst
   set master [$inst getMaster]

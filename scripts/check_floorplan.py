@@ -9,6 +9,7 @@ be read or parsed fails too.
 """
 
 import argparse
+import math
 import re
 import sys
 import tomllib
@@ -19,23 +20,24 @@ FLUSH = 0.1                # um, largest gap that still counts as flush
 
 # ---------------------------------------------------------------------------
 # Unit regions of the specification, section 10.2 (um on the frozen die)
-# ---------------------------------------------------------------------------
-WEST_COLUMN = (0.0, 0.0, 47.6, 225.18)
-SOUTH_WEST = (0.0, 0.0, 47.6, 56.3)
-NORTH_ARM = (47.6, 112.59, 200.016, 225.18)
-EAST_ARM = (200.016, 0.0, 300.024, 112.59)
-HUB = (140.0, 52.6, 260.0, 172.6)
+WEST = ((1.08, 40.0, 45.6, 190.0),)
+SOUTH_WEST = ((1.08, 1.08, 45.6, 40.0),)
+NORTH_ARM = ((72.4, 112.59, 130.0, 224.1), (45.6, 100.0, 80.0, 136.0))
+EAST_ARM = ((176.5, 1.08, 200.016, 96.0), (200.016, 1.08, 273.1, 55.0), (245.0, 55.0, 273.1, 111.51),
+            (273.1, 96.0, 298.944, 111.51))
+INNER_CORNER = ((200.016, 55.0, 245.0, 111.51),)
+HUB = ((130.0, 112.59, 198.936, 224.1), (80.0, 100.0, 200.016, 112.59))
 
 UNITS = [
-    ("trk_rx", ("u_trk_rx",), "west column", WEST_COLUMN),
-    ("lin", ("u_lin",), "west column", WEST_COLUMN),
+    ("trk_rx", ("u_trk_rx",), "west column", WEST),
+    ("lin", ("u_lin",), "west column", WEST),
+    ("sched", ("u_sched",), "west column", WEST),
     ("regs", ("u_regs", "u_reg_rst_sync", "u_core_rst_sync", "u_core_rst_seen_sync"), "south-west corner",
      SOUTH_WEST),
     ("lane0", ("u_lane0",), "north arm", NORTH_ARM),
     ("lane1", ("u_lane1",), "east arm", EAST_ARM),
-    ("norm", ("u_norm",), "hub", HUB),
+    ("norm", ("u_norm",), "inner corner", INNER_CORNER),
     ("solver", ("u_solver",), "hub", HUB),
-    ("sched", ("u_sched",), "hub", HUB),
     ("res_tx", ("u_res_tx",), "hub", HUB),
 ]
 CENTROID_MARGIN = 10.0     # um that a unit's centroid may lie outside its region
@@ -175,6 +177,11 @@ def covers(outer, inner):
             and outer[2] >= inner[2] - TOLERANCE and outer[3] >= inner[3] - TOLERANCE)
 
 
+def distance(boxes, x, y):
+    """Distance from a point to the nearest of a region's boxes."""
+    return min(math.hypot(max(b[0] - x, 0, x - b[2]), max(b[1] - y, 0, y - b[3])) for b in boxes)
+
+
 def layer_number(name):
     match = re.fullmatch(r"M(\d+)", name or "")
     return int(match.group(1)) if match else None
@@ -242,7 +249,6 @@ class Checker:
         if abs(height / width - self.setting("aspect")) > 0.01:
             self.fail(f"outline: aspect {height / width:.4f}, not {self.setting('aspect')}")
         self.notch = (self.notch_x, self.notch_y, width, height)
-        self.scale = width / self.setting("plan_width")
         margin = self.setting("core_margin")
         self.core_l = (width - 2 * margin) * (height - 2 * margin) - (width - self.notch_x) * (height - self.notch_y)
         self.note(f"die {width:.3f} x {height:.3f} um, notch {width - self.notch_x:.3f} x {height - self.notch_y:.3f} um, "
@@ -348,7 +354,7 @@ class Checker:
             elif not south:
                 self.fail(f"pins: {name} at {cx:.3f} {cy:.3f} is not on the south edge")
             if name == "clk":
-                target = self.setting("clock_pin_x") * self.scale
+                target = self.setting("clock_pin_x")
                 if abs(cx - target) > 5.0:
                     self.fail(f"pins: clk at x {cx:.3f}, not near {target:.1f} um")
 
@@ -397,14 +403,20 @@ class Checker:
                 self.fail(f"macros: track store pair {index} has a {gap:.3f} um channel, not {channel}")
             for name in (east, west):
                 x1, y1, x2, y2 = box[name]
-                if y1 - margin > FLUSH or y2 > self.notch_y or x1 < 30 * self.scale or x2 > 172 * self.scale:
-                    self.fail(f"macros: {name} is outside the track store region")
+                if y1 - margin > FLUSH or y2 > self.notch_y or x2 > self.notch_x + TOLERANCE:
+                    self.fail(f"macros: {name} is outside the south band")
         pair_gap = self.setting("pair_gap")
         for index in range(2):
             west, east = tstore.get((1, index)), tstore.get((0, index + 1))
             if west and east and box[east][0] - box[west][2] < pair_gap - 0.06:
                 self.fail(f"macros: track store pairs {index} and {index + 1} stand "
                           f"{box[east][0] - box[west][2]:.3f} um apart, under {pair_gap} um")
+        first, last = tstore.get((0, 0)), tstore.get((1, 2))
+        halo = self.setting("macro_halo")
+        if first and box[first][0] - halo < WEST[0][2] - TOLERANCE:
+            self.fail(f"macros: the track store starts at x {box[first][0]:.3f}, inside the west column")
+        if last and box[last][2] + halo > EAST_ARM[0][0] + TOLERANCE:
+            self.fail(f"macros: the track store ends at x {box[last][2]:.3f}, inside lane 1's strip")
         order = [tstore.get(key) for key in ((0, 0), (1, 0), (0, 1), (1, 1), (0, 2), (1, 2))]
         if None not in order and [box[n][0] for n in order] != sorted(box[n][0] for n in order):
             self.fail("macros: track store banks are not interleaved A0 B0 A1 B1 A2 B2")
@@ -432,18 +444,19 @@ class Checker:
             top = max(box[n][3] for n in stack.values())
             right = max(box[n][2] for n in stack.values())
             bottom = min(box[n][1] for n in stack.values())
-            if lane == 0 and (self.height - margin - top > FLUSH or bottom < self.notch_y):
-                self.fail("macros: lane 0 weight store is not against the north edge of the north arm")
+            left = min(box[n][0] for n in stack.values())
+            if lane == 0 and (self.height - margin - top > FLUSH or abs(left - WEST[0][2]) > 1.0
+                              or bottom < self.notch_y):
+                self.fail("macros: lane 0 weight store is not against the north edge beside the west column")
             if lane == 1 and (self.width - margin - right > FLUSH or top > self.notch_y):
                 self.fail("macros: lane 1 weight store is not against the east edge of the east arm")
 
-        # Vertex state: north arm, west of the hub, pins towards it
+        # Vertex state: against the notch, above its inner corner, pins west
         name = groups["fakeram7_64x256"][0]
         x1, y1, x2, y2 = box[name]
-        hub = self.setting("hub_width") * self.scale
-        if y1 < self.notch_y or x2 > self.notch_x - hub + TOLERANCE or x2 < self.notch_x - hub - 20 * self.scale:
-            self.fail(f"macros: {name} is not in the north arm just west of the hub")
-        if macros[name]["orient"] != "FN":
+        if y1 < self.notch_y or self.notch_x - margin - x2 > FLUSH:
+            self.fail(f"macros: {name} is not against the notch's west edge")
+        if macros[name]["orient"] != "N":
             self.fail(f"macros: {name} does not face the hub")
 
         # Flush: no rows in a strip between a macro and a core edge that is
@@ -540,13 +553,10 @@ class Checker:
             xs = sorted(x for x, _ in cells)
             ys = sorted(y for _, y in cells)
             cx, cy = sum(xs) / len(xs), sum(ys) / len(ys)
-            grown = (region[0] - SPREAD_MARGIN, region[1] - SPREAD_MARGIN,
-                     region[2] + SPREAD_MARGIN, region[3] + SPREAD_MARGIN)
-            share = sum(1 for x, y in cells if grown[0] <= x <= grown[2] and grown[1] <= y <= grown[3]) / len(cells)
+            share = sum(1 for x, y in cells if distance(region, x, y) <= SPREAD_MARGIN) / len(cells)
             self.note(f"unit {unit:7s} {len(cells):5d} cells, box {xs[0]:6.1f} {ys[0]:6.1f} {xs[-1]:6.1f} {ys[-1]:6.1f}, "
                       f"centroid {cx:6.1f} {cy:6.1f}, {100 * share:5.1f} % near the {region_name}")
-            inside = (region[0] - CENTROID_MARGIN <= cx <= region[2] + CENTROID_MARGIN
-                      and region[1] - CENTROID_MARGIN <= cy <= region[3] + CENTROID_MARGIN)
+            inside = distance(region, cx, cy) <= CENTROID_MARGIN
             misses = []
             if not inside:
                 misses.append(f"units: {unit} centroid {cx:.1f} {cy:.1f} lies outside the {region_name} {region}")
