@@ -17,6 +17,9 @@ its freeze at commit 32f3545 added R17 to R22, and each of them is the
 reason for an RTL change after the freeze. The same reading of the bench,
 the layout and the project's checks added R23 to R30, and a reading of the
 test modes and the surviving mutants after release 1.0 added R31 and R32.
+The floorplan of release 1.1, planned from the measured connections, was
+reviewed before its layout runs by a reviewer with no part in it, who
+added R33 to R37, and its first runs added R38.
 Each finding below gives the failing case, its severity, the fix taken into
 the specification, and the test or run that covers it. The bench runs are
 named by their plusargs.
@@ -308,3 +311,62 @@ The findings and their fixes are listed in the following table.
      - A framing event of that kind, which catches the mutant; every other
        survivor's reason shown on the RTL as built.
      - both mutant draws (r16a), make lane-hold and lane-hold-bad
+   * - R33
+     - Lane 1 in the east arm must exchange its hand-over, track rows,
+       weights and vertex loads with the rest across the arm's one edge of
+       110 um, behind which the first plan's track store leaves only M6
+       free: 1,673 tracks against 1,230 to 2,670 bits, depending on where
+       the candidate muxes settle.
+     - serious
+     - Plans 1 and 2 confirmed it (4,760 to 5,433 nets across the edge,
+       global route over capacity on 7 to 24% of the die). The hand-over
+       is registered in the lanes (R38), the track store ends 25 um short
+       of the arm, and lane 1 takes the strip between them.
+     - runs 1a to 3b (r17)
+   * - R34
+     - Lane 0's weight store in the north-west corner puts its clock pins
+       345 um of wire from the clock pin, 46 um beyond release 1.0's
+       farthest macro, with the insertion cap 43 ps above 1.0's 307 ps.
+     - minor
+     - The store stays against the north edge beside the west column, as
+       in release 1.0 (about 300 um).
+     - clock targets on the plan 3 layout (r17)
+   * - R35
+     - The moved vertex state and lane 0 weight store meet bump offsets
+       that the release 1.0 measurement did not try, such as (7.9, 17.2)
+       and (27.9, 37.2) for the north-west and (32.1, 20.4) for the vertex
+       state, against the 3% limit.
+     - minor
+     - The weight store stays where 1.0 measured it. The vertex state's
+       offset is to be measured on the new layout.
+     - not yet measured; open in r17
+   * - R36
+     - The fence rule holds the register port's 256-bit window into the
+       vertex state in the regs corner, 220 to 265 um from the macro's pins,
+       about 60,000 um of wire.
+     - minor
+     - Logic that a macro's read data reach joins the fence of the unit
+       that owns the macro (the solver for the vertex state), and the
+       wrappers' registers do too.
+     - runs 3a and 3b (r17)
+   * - R37
+     - Section 10.2 overstated the tracks per um (45 and 46 against the
+       router's 36.4 and 43.1), the free area outside the fences and two
+       crossings.
+     - minor
+     - The figures are the router's and the crossings follow the
+       regions as built.
+     - specification, section 10.2
+   * - R38
+     - The solver reads the four candidates of a lane combinationally
+       through ho_cand, so 1,968 bits leave each lane in one cycle. With
+       the lanes in the arms, the crossing to the solver overflows global
+       routing, and holding the candidate muxes in the lanes turned it
+       into a round trip of -457 ps at global placement.
+     - serious
+     - RTL change after the freeze: each lane registers its selected
+       candidate, and the solver starts one cycle later. The bench and
+       tests/cases are unchanged and pass; turnaround 111 cycles (was
+       110), 6,993 cycles an event (was 6,987); the placed netlist is
+       proved equal to the RTL.
+     - bench, coverage and mutants; equivalence (r17)

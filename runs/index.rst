@@ -199,6 +199,15 @@ not produce the figure.
      - -
      - -
      - -
+   * - r17_floorplan_plans
+     - cbc52f5
+     - three plans to global route; plan 3 to GDS, flow's figures
+     - +33.3
+     - 0
+     - +8.5
+     - 41 edges (reserve)
+     - 0
+     - 20,415.6
 
 2. Recorded figures
 ===================
