@@ -188,7 +188,31 @@ in section 3, which rebuilt release 1.0's layout on this machine (its
 global route matched r15's, one edge over the adjusted capacity). r16's
 sign-off slack was +97.0 ps at SS and +10.7 ps of hold at FF.
 
-5. Open
+5. The registered hand-over
+===========================
+
+The RTL change of R38 (commit 6ef1972) was checked before the layout runs
+that used it. ``signoff run --only lock,design,bench,coverage,mutants``
+passed all five checks on it:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 384 s
+   PASS  coverage     3 of 3 items passed, 423 s
+   PASS  mutants      2 of 2 items passed, 580 s
+   figures: bench_cycles_per_event=6993 bench_turnaround_cycles=111
+
+Coverage stayed at 98.9% of lines and 97.2% of branches, and both mutant
+draws at 27 of 30 and 19 of 20, with the same survivors as r16a (17, 18,
+22 and 101). Every step takes one cycle more in the solver, so the
+turnaround rose from 110 to 111 cycles and an event from 6,987 to 6,993
+cycles, both within their targets. The unit benches of the lane and the
+solver now read the hand-over one cycle after ho_cand, and make lane-hold
+now watches the hand-over registers; both pass, and their bad inputs
+fail. The placed netlist of run 3c was proved equal to the RTL in
+functional mode in 78 s (make equiv-ci).
+
+6. Open
 =======
 
 - Global route leaves 41 edges over the adjusted capacity after repair,

@@ -7,15 +7,20 @@ annealing over six temperature steps, and returns the vertices, their
 covariances and the per-track weights. It is one flat ASAP7 block at 850 MHz
 with 15 SRAM macros on an L-shaped outline of 300.0 x 225.2 um.
 
-![Routed layout](doc/images/routed.png)
+| Routed | Placed, registers by unit |
+|---|---|
+| ![Routed layout](doc/images/routed.png) | ![Registers by unit](doc/images/units.png) |
 
-The picture shows the routed design of run r15 (commit 1d1e764), which is
-also the layout of release 1.0, with its
-signal and clock wires on M2 to M7: the track store along the south edge,
-each lane's weight store against its arm's outer edge, the vertex-state
-macro in the north arm, and the notch left to the output merger.
-doc/images/placed.png shows the same design placed. Both are drawn by
-`make pictures`.
+The pictures show the layout of commit cbc52f5 (run r17), which follows
+the floorplan planned from the measured connections for release 1.1: the
+west column with the track pins, lane 0 in the north arm, lane 1 in the
+east arm and the strip beside the track store, norm at the notch's inner
+corner, and the solver, res_tx and the vertex state in the hub north of the
+track store. The right-hand picture draws every register in its unit's
+colour with the unit's region outlined; all nine units lie in their
+regions. Release 1.0's layout had the same macros but its units spread
+over the die. `make pictures` draws both, with doc/images/placed.png and
+doc/images/congestion.png.
 
 **Release 1.0 is commit 44e2521, signed off: SIGNOFF PASS with the release
 bars (record r16).** `make release` in a fresh clone of that commit with an
@@ -37,9 +42,17 @@ capture-mode timing, which later commits add.
 Commits after 44e2521 are not part of the release. They add a bench event
 that catches mutant 26, a check of the lane registers behind closed gates
 (r16a), and a capture mode in sign-off with its hand-off SDC, timed on the
-release layout by a partial run that passed (r16b). The capture mode adds
-timed endpoints, so the next whole run must record (`make signoff`) before
-`make release` can compare with it.
+release layout by a partial run that passed (r16b). They then replace the
+floorplan for release 1.1 (r17): three plans were drawn from the
+connections that `make connections` measures, and the third holds every
+unit in its region. No plan could keep lane 1 in the east arm while each
+lane sent all four candidates' sums to the solver, so the lanes now
+register the selected candidate's sums (review entry R38, an RTL change
+after the freeze): the bench passes unchanged, the turnaround is 111
+cycles (was 110) and the placed netlist is proved equal to the RTL.
+Release 1.1 is not yet signed off. Its layout leaves 41 global-route edges
+over the adjusted capacity, all with free tracks, and the IR drop at the
+new worst bump offsets (R35) is not measured.
 
 ## RTL freeze
 
