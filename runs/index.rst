@@ -208,16 +208,25 @@ not produce the figure.
      - 41 edges (reserve)
      - 0
      - 20,415.6
+   * - r18_recording_signoff
+     - 958b57c
+     - make signoff, recording, SIGNOFF PASS
+     - +41.3
+     - 0
+     - +9.9
+     - 41 edges (reserve)
+     - 0
+     - 20,415.6
 
 2. Recorded figures
 ===================
 
-runs/signoff.csv holds the main figures of the recording run r15. The
-sign-off command writes it when ``make signoff`` runs it with ``--record``,
-and later runs compare their figures with it. The release run r16 of
-release 1.0 compared its figures with it and passed. The capture mode
-added after the release changes the timed endpoints and the exceptions, so
-the next whole run must record again.
+runs/signoff.csv holds the main figures of the recording run r18 on
+commit 958b57c, the plan 3 layout with the registered hand-over. The
+sign-off command writes it when ``make signoff`` runs it with
+``--record``, and later runs compare their figures with it. The release
+run r16 of release 1.0 compared its figures with those of r15, which this
+record replaces. A release run of 958b57c has not been made.
 
 3. RTL freeze
 =============
