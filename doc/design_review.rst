@@ -338,8 +338,9 @@ The findings and their fixes are listed in the following table.
        state, against the 3% limit.
      - minor
      - The weight store stays where 1.0 measured it. The vertex state's
-       offset is to be measured on the new layout.
-     - not yet measured; open in r17
+       offset was measured on the new layout: 1.64% VDD, 2.44% VSS, with
+       the peak still at lane 1's weight store.
+     - IR cases on the plan 3 layout (r18)
    * - R36
      - The fence rule holds the register port's 256-bit window into the
        vertex state in the regs corner, 220 to 265 um from the macro's pins,

@@ -134,28 +134,30 @@ synchronizer, and is bounded by one core period of delay in the func mode.
 ----------------------------
 
 One tree on clk balances the flops and the macros' clock pins. The tree of
-r08 gave the figures below with extracted parasitics. They include the
-macro pins and are estimates.
+the plan 3 layout (r17, make targets on commit cbc52f5) gave the figures
+below with extracted parasitics. They include the macro pins and are
+estimates.
 
 ======================================  ==========  ==========  =========
 Figure                                  SS          FF          Limit
 ======================================  ==========  ==========  =========
-insertion delay, flops and SRAM pins    285.0 ps    175.9 ps    350 ps
-skew, flops and SRAM pins               76.1 ps     50.8 ps     80 ps
+insertion delay, flops and SRAM pins    312.4 ps    188.8 ps    350 ps
+skew, flops and SRAM pins               64.8 ps     41.9 ps     80 ps
 ======================================  ==========  ==========  =========
 
 Each timing model is one Liberty cell of the func mode at one corner, and
 its arcs count from the edge at its clk or reg_clk pin. The insertion delay
 is carried as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
 of each clock pin, which a top's timer uses in place of the measured tree.
-Their values of r12 at zero input slew and a rising edge are given below.
-They rest in part on the SRAMs' typical view and are estimates.
+Their values in the models under ``views/`` (plan 3 layout, r17) at zero
+input slew and a rising edge are given below. They rest in part on the
+SRAMs' typical view and are estimates.
 
 ========  ======================  ======================
 Clock     SS, early / late        FF, early / late
 ========  ======================  ======================
-clk       191.0 / 241.8 ps        121.4 / 157.1 ps
-reg_clk   123.1 / 132.6 ps        78.4 / 85.0 ps
+clk       227.2 / 263.1 ps        142.8 / 167.7 ps
+reg_clk   58.7 / 67.0 ps          37.6 / 43.3 ps
 ========  ======================  ======================
 
 The models were written without a driving cell on the ports, so no arc
@@ -166,7 +168,8 @@ must apply the mission constraints' cell and net derates to the model as
 to any other cell. The mission constraints derate no timing checks, so the
 check arcs are not derated twice. With every port budget at 0, the models'
 port slacks agreed with flat timing of the routed block within 0.8 ps at
-each corner (r12, 484 slacks a corner).
+each corner (r12, 484 slacks a corner), and within 0.57 ps on the plan 3
+layout's models (r18).
 
 3.3 Port budgets
 ----------------
@@ -340,16 +343,19 @@ at 5 mW (all six active), each 256x32 at 2 mW and the 64x256 at 4 mW. The
 drop peaks at the east arm's south-east weight store, and is worst for a
 rail when its nearest pad column and lowest pad row lie as far from that
 corner as the array allows: offset (12.1, 7.9) um for VDD and
-(32.1, 27.9) um for VSS. The figures on the layout of release 1.0 are
-given below (r16, section 4), and are estimates.
+(32.1, 27.9) um for VSS. The vertex state's worst offset, (32.1, 20.4) um,
+was measured too, and its drop still peaks at that weight store. The
+figures on the plan 3 layout are given below (r18, section 2), with
+release 1.0's for comparison (r16, section 4). All are estimates.
 
-============================  ==========  ==========
-Placement                     VDD         VSS
-============================  ==========  ==========
-(0, 0) um, nominal            1.38%       1.75%
-(12.1, 7.9) um, VDD's worst   2.64%       1.33%
-(32.1, 27.9) um, VSS's worst  1.78%       2.49%
-============================  ==========  ==========
+============================  ================  ================
+Placement                     VDD, 1.0 / r18    VSS, 1.0 / r18
+============================  ================  ================
+(0, 0) um, nominal            1.38% / 1.39%     1.75% / 1.75%
+(12.1, 7.9) um, VDD's worst   2.64% / 2.66%     1.33% / 1.33%
+(32.1, 27.9) um, VSS's worst  1.78% / 1.78%     2.49% / 2.52%
+(32.1, 20.4) um               - / 1.64%         - / 2.44%
+============================  ================  ================
 
 The block's drop adds to the chip's own drop in the package, the bumps and
 the chip's top metal up to the pads. The chip's budget for a rail must
@@ -359,8 +365,8 @@ block's edge was not counted, so the figures hold whether or not the chip
 connects it to the block.
 
 The block drew 132.5 mW on the sign-off workload in the release run
-(r16). This is an estimate, since the SRAMs' power rests on their typical
-view.
+(r16), and the plan 3 layout 134.3 mW (r18). These are estimates, since the
+SRAMs' power rests on their typical view.
 
 7. Notch edges
 ==============

@@ -219,6 +219,5 @@ functional mode in 78 s (make equiv-ci).
   all with free tracks, against a target of none. 19 lie at the vertex
   state's pin edge and 14 in the band above the track store's third
   pair. The detailed router finished with no marker.
-- The IR drop at the bump offsets of R35 was not measured.
-- The sign-off command had not run on this layout when this record was
-  written; the recording run follows in its own record.
+- The IR drop at the bump offsets of R35 and the sign-off of this layout
+  follow in r18.

@@ -50,9 +50,26 @@ lane sent all four candidates' sums to the solver, so the lanes now
 register the selected candidate's sums (review entry R38, an RTL change
 after the freeze): the bench passes unchanged, the turnaround is 111
 cycles (was 110) and the placed netlist is proved equal to the RTL.
-Release 1.1 is not yet signed off. Its layout leaves 41 global-route edges
-over the adjusted capacity, all with free tracks, and the IR drop at the
-new worst bump offsets (R35) is not measured.
+Release 1.1 is not yet released. Its recording run (r18, `make signoff`
+in a fresh clone of commit 958b57c) gave SIGNOFF PASS with all of the
+project's own checks passing, and wrote runs/signoff.csv; the release run
+(`make release`) of that layout has not been made. Its layout leaves 41
+global-route edges over the adjusted capacity, all with free tracks,
+against the target of none.
+
+| Target | Limit | Release 1.1 candidate | Source |
+|---|---|---|---|
+| Units in their floorplan regions | every unit | 9 of 9, no open miss | make check-floorplan, r18 |
+| Setup, func, SS, extracted | 0 or better | +41.3 ps (estimate) | sign-off slack, r18 |
+| Hold, all modes, FF, extracted | 0 or better | +9.9 ps (estimate) | sign-off slack, r18 |
+| Skew, flops and SRAM clock pins | 80 ps at most | 64.8 ps SS, 41.9 ps FF (estimate) | make targets, r18 |
+| Insertion delay with SRAM pins | 350 ps at most | 312.4 ps SS, 188.8 ps FF (estimate) | make targets, r18 |
+| Hold buffers / SLVT share | under 10% / 25% at most | 1.77% / 6.38% | make targets, r18 |
+| Static IR drop, nominal / worst offsets | 3% per rail | 1.39% VDD, 1.75% VSS / 2.66% VDD, 2.52% VSS (estimate) | sign-off ir, r18 and its cases |
+| Step turnaround / event interval | 224 / 7,500 cycles at most | 111 / 6,993 cycles | sign-off bench, r18 |
+| Global route | no edge over the adjusted capacity | 41 edges over it, 0 short of tracks | flow, r17 |
+| Router markers, DRC, LVS | none, clean | 0, clean (DRC on sampled windows) | sign-off routing, drc, lvs, r18 |
+| Power on the workload | - | 134.3 mW (estimate) | sign-off power, r18 |
 
 ## RTL freeze
 
