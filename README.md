@@ -18,8 +18,8 @@ east arm and the strip beside the track store, norm at the notch's inner
 corner, and the solver, res_tx and the vertex state in the hub north of the
 track store. The right-hand picture draws every register in its unit's
 colour with the unit's region outlined; all nine units lie in their
-regions. Release 1.0's layout had the same macros but its units spread
-over the die. `make pictures` draws both, with doc/images/placed.png and
+regions. Release 1.0's layout had the vertex state west of the hub and
+held no unit by a fence, and its units spread over the die. `make pictures` draws both, with doc/images/placed.png and
 doc/images/congestion.png.
 
 **Release 1.0 is commit 44e2521, signed off: SIGNOFF PASS with the release
@@ -76,8 +76,10 @@ against the target of none.
 The RTL was frozen at commit 32f3545 with the outline below (runs/, section
 3). The faults found after r08 changed it for review entries R15 and R17 to
 R21 (runs/, section 3.1); the changed netlist holds 118,926 cells in
-16,986.1 um^2, so the outline stands. Later RTL changes need a reason from a
-report, a review or a failing test. The die's width and height are goals of
+16,986.1 um^2, so the outline stands. After release 1.0, R38 registered
+the lanes' hand-over; that netlist holds 121,474 cells in 17,413.8 um^2,
+53.7% of the L, within the point that the floorplan allows. Later RTL
+changes need a reason from a report, a review or a failing test. The die's width and height are goals of
 the project's configuration, and its area a goal of the locked limits.
 
 | Quantity | Value |
