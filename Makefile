@@ -248,6 +248,25 @@ connections: $(BUILD)/1_synth.v
 	$(PYTHON) scripts/connections.py --netlist $< --top $(TOP) --lef $(CONNECTION_LEFS) --lib $(CONNECTION_LIBS) \
 	  --output $(BUILD)/reports/connections.rst
 
+# The units whose nets use the global-route edges over the adjusted
+# capacity, one line an edge and a summary by place. The bad input names a
+# net that the database lacks, which must stop the script.
+OVERFLOW_ENV = OVERFLOW_DB=$(BUILD)/5_1_grt.odb OVERFLOW_REPORT=$(1) OVERFLOW_OUT=$(2)
+.PHONY: overflow-units overflow-units-bad
+overflow-units: $(BUILD)/5_1_grt.odb
+	$(call OVERFLOW_ENV,$(BUILD)/reports/congestion_repaired.rpt,$(BUILD)/reports/overflow_units.txt) \
+	  $(PNR) scripts/overflow_units.tcl > $(BUILD)/logs/overflow_units.log 2>&1 \
+	  || { grep "overflow_units:" $(BUILD)/logs/overflow_units.log; exit 1; }
+	@grep "^overflow_units:" $(BUILD)/logs/overflow_units.log
+
+overflow-units-bad: $(BUILD)/5_1_grt.odb
+	sed '0,/srcs: net:[^ ]*/s//srcs: net:no_such_net/' $(BUILD)/reports/congestion_repaired.rpt > $(BUILD)/reports/congestion_bad.rpt
+	@if $(call OVERFLOW_ENV,$(BUILD)/reports/congestion_bad.rpt,$(BUILD)/reports/overflow_bad.txt) \
+	  $(PNR) scripts/overflow_units.tcl > $(BUILD)/logs/overflow_bad.log 2>&1; then \
+	  echo "overflow-units-bad: the script passed a net that the database lacks"; exit 1; fi
+	@grep "FAIL" $(BUILD)/logs/overflow_bad.log
+	@echo "overflow-units-bad: the script failed, as it must"
+
 # Supply feed points under the chip's bump array, written as the sign-off
 # configuration's [power] sources. The nominal placement is offset (0, 0), R0.
 BUMP_DX     ?= 0
