@@ -149,7 +149,8 @@ Each timing model is one Liberty cell of the func mode at one corner, and
 its arcs count from the edge at its clk or reg_clk pin. The insertion delay
 is carried as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
 of each clock pin, which a top's timer uses in place of the measured tree.
-Their values in the models under ``views/`` (plan 3 layout, r17) at zero
+Their values in the models under ``views/`` (release 1.1, the plan 3
+layout of r17) at zero
 input slew and a rising edge are given below. They rest in part on the
 SRAMs' typical view and are estimates.
 
@@ -168,8 +169,8 @@ must apply the mission constraints' cell and net derates to the model as
 to any other cell. The mission constraints derate no timing checks, so the
 check arcs are not derated twice. With every port budget at 0, the models'
 port slacks agreed with flat timing of the routed block within 0.8 ps at
-each corner (r12, 484 slacks a corner), and within 0.57 ps on the plan 3
-layout's models (r18).
+each corner (r12, 484 slacks a corner), and within 0.78 ps at SS and
+0.57 ps at FF on release 1.1's models (r18, r19).
 
 3.3 Port budgets
 ----------------
@@ -344,9 +345,14 @@ drop peaks at the east arm's south-east weight store, and is worst for a
 rail when its nearest pad column and lowest pad row lie as far from that
 corner as the array allows: offset (12.1, 7.9) um for VDD and
 (32.1, 27.9) um for VSS. The vertex state's worst offset, (32.1, 20.4) um,
-was measured too, and its drop still peaks at that weight store. The
-figures on the plan 3 layout are given below (r18, section 2), with
-release 1.0's for comparison (r16, section 4). All are estimates.
+was measured too, and its drop still peaks at that weight store. Lane 0's
+weight stores in the north-west corner give each rail a worst offset of
+its own there, (7.9, 17.3) um for VDD and (27.9, 37.3) um for VSS, by the
+same reasoning; both were measured and stay about a point under the
+south-east figures. The figures of release 1.1 are given below (r18,
+section 2, and r20, section 4; the release run r19 measured the nominal
+offset again with the same result), with release 1.0's for comparison
+(r16, section 4). All are estimates.
 
 ============================  ================  ================
 Placement                     VDD, 1.0 / r18    VSS, 1.0 / r18
@@ -355,6 +361,8 @@ Placement                     VDD, 1.0 / r18    VSS, 1.0 / r18
 (12.1, 7.9) um, VDD's worst   2.64% / 2.66%     1.33% / 1.33%
 (32.1, 27.9) um, VSS's worst  1.78% / 1.78%     2.49% / 2.52%
 (32.1, 20.4) um               - / 1.64%         - / 2.44%
+(7.9, 17.3) um, north-west    - / 1.51%         - / 1.65%
+(27.9, 37.3) um, north-west   - / 1.96%         - / 1.25%
 ============================  ================  ================
 
 The block's drop adds to the chip's own drop in the package, the bumps and
@@ -365,7 +373,8 @@ block's edge was not counted, so the figures hold whether or not the chip
 connects it to the block.
 
 The block drew 132.5 mW on the sign-off workload in the release run
-(r16), and the plan 3 layout 134.3 mW (r18). These are estimates, since the
+(r16), and release 1.1 134.3 mW (r18, and the release run r19). These are
+estimates, since the
 SRAMs' power rests on their typical view.
 
 7. Notch edges

@@ -38,8 +38,8 @@ The project's own checks passed in the same clone, each with its bad
 inputs failing: the scan flush of the final netlist (8 chains, 64,584 bits,
 0 errors), the four-state reset check (0 errors), make lane-hold (12 runs,
 no lane register changed at a held edge), the clock and cell targets,
-check-views (47 of 47; the model's port slacks within 0.57 ps of flat
-timing at each corner) and the floorplan check (0 failures, 0 open
+check-views (47 of 47; the model's port slacks within 0.78 ps of flat
+timing at SS and 0.57 ps at FF) and the floorplan check (0 failures, 0 open
 misses). The outline stop still refuses a netlist of scan flops.
 
 2. Release 1.0 against this layout

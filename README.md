@@ -11,65 +11,47 @@ with 15 SRAM macros on an L-shaped outline of 300.0 x 225.2 um.
 |---|---|
 | ![Routed layout](doc/images/routed.png) | ![Registers by unit](doc/images/units.png) |
 
-The pictures show the layout of commit cbc52f5 (run r17), which follows
-the floorplan planned from the measured connections for release 1.1: the
-west column with the track pins, lane 0 in the north arm, lane 1 in the
-east arm and the strip beside the track store, norm at the notch's inner
-corner, and the solver, res_tx and the vertex state in the hub north of the
-track store. The right-hand picture draws every register in its unit's
-colour with the unit's region outlined; all nine units lie in their
-regions. Release 1.0's layout had the vertex state west of the hub and
-held no unit by a fence, and its units spread over the die. `make pictures` draws both, with doc/images/placed.png and
-doc/images/congestion.png.
+The pictures show the layout of release 1.1, made by commit cbc52f5 (run
+r17) and unchanged up to the release commit. It follows the floorplan
+planned from the measured connections: the west column with the track
+pins, lane 0 in the north arm, lane 1 in the east arm and the strip beside
+the track store, norm at the notch's inner corner, and the solver, res_tx
+and the vertex state in the hub north of the track store. The right-hand
+picture draws every register in its unit's colour with the unit's region
+outlined; all nine units lie in their regions. `make pictures` draws both,
+with doc/images/placed.png and doc/images/congestion.png.
 
-**Release 1.0 is commit 44e2521, signed off: SIGNOFF PASS with the release
-bars (record r16).** `make release` in a fresh clone of that commit with an
+**Release 1.1 is commit ae09d8f, signed off: SIGNOFF PASS with the release
+bars (record r19).** `make release` in a fresh clone of that commit with an
 empty build folder synthesized the RTL, built every layout stage to GDS,
 built the views and ran the project's own checks, which all passed (scan
-flush on the final netlist, four-state reset check, clock targets, views in
-a stub top, floorplan check, each with its bad inputs failing). Its sign-off
-run (`--release`, so nothing may be open) passed 30 checks, with frozen,
-antenna, levels and faults not applicable, and its figures equal those
-that the recording run r15 wrote to runs/signoff.csv. Its final DEF and
-netlists are byte-identical to those of r15.
+flush on the final netlist, four-state reset check, lane registers behind
+closed gates, clock targets, views in a stub top, floorplan check, each
+with its bad inputs failing). Its sign-off run (`--release`, so nothing may
+be open) passed 30 checks, with frozen, antenna, levels and faults not
+applicable, and its figures equal those that the recording run r18 wrote
+to runs/signoff.csv. Its final DEF and netlists are byte-identical to those
+of r18, and its rebuilt LEF and Liberty views to the committed ones.
 
-Closed in release 1.0: every target of the table below but the units'
-floorplan regions. Open in release 1.0, each stated below the table: seven
-of nine units outside their floorplan regions, one global-route edge over the adjusted capacity inside the
-reserve, and a DRC deck run on sampled windows. Release 1.0 also carries no
-capture-mode timing, which later commits add.
+Closed in release 1.1: every target of the table below but one, with every
+unit in its floorplan region and the capture mode timed in the release
+run. Open in release 1.1: global route leaves 41 edges over the adjusted
+capacity, all with free tracks, against the target of none (r17, r20); the
+DRC deck runs on sampled windows (143 of 713 in the release run, 333 in
+four draws, r20); and the worst bump offsets rest on a derivation and
+six measured offsets, not on a scan of every offset (r18, r20).
 
-Commits after 44e2521 are not part of the release. They add a bench event
-that catches mutant 26, a check of the lane registers behind closed gates
-(r16a), and a capture mode in sign-off with its hand-off SDC, timed on the
-release layout by a partial run that passed (r16b). They then replace the
-floorplan for release 1.1 (r17): three plans were drawn from the
-connections that `make connections` measures, and the third holds every
-unit in its region. No plan could keep lane 1 in the east arm while each
-lane sent all four candidates' sums to the solver, so the lanes now
-register the selected candidate's sums (review entry R38, an RTL change
-after the freeze): the bench passes unchanged, the turnaround is 111
-cycles (was 110) and the placed netlist is proved equal to the RTL.
-Release 1.1 is not yet released. Its recording run (r18, `make signoff`
-in a fresh clone of commit 958b57c) gave SIGNOFF PASS with all of the
-project's own checks passing, and wrote runs/signoff.csv; the release run
-(`make release`) of that layout has not been made. Its layout leaves 41
-global-route edges over the adjusted capacity, all with free tracks,
-against the target of none.
-
-| Target | Limit | Release 1.1 candidate | Source |
-|---|---|---|---|
-| Units in their floorplan regions | every unit | 9 of 9, no open miss | make check-floorplan, r18 |
-| Setup, func, SS, extracted | 0 or better | +41.3 ps (estimate) | sign-off slack, r18 |
-| Hold, all modes, FF, extracted | 0 or better | +9.9 ps (estimate) | sign-off slack, r18 |
-| Skew, flops and SRAM clock pins | 80 ps at most | 64.8 ps SS, 41.9 ps FF (estimate) | make targets, r18 |
-| Insertion delay with SRAM pins | 350 ps at most | 312.4 ps SS, 188.8 ps FF (estimate) | make targets, r18 |
-| Hold buffers / SLVT share | under 10% / 25% at most | 1.77% / 6.38% | make targets, r18 |
-| Static IR drop, nominal / worst offsets | 3% per rail | 1.39% VDD, 1.75% VSS / 2.66% VDD, 2.52% VSS (estimate) | sign-off ir, r18 and its cases |
-| Step turnaround / event interval | 224 / 7,500 cycles at most | 111 / 6,993 cycles | sign-off bench, r18 |
-| Global route | no edge over the adjusted capacity | 41 edges over it, 0 short of tracks | flow, r17 |
-| Router markers, DRC, LVS | none, clean | 0, clean (DRC on sampled windows) | sign-off routing, drc, lvs, r18 |
-| Power on the workload | - | 134.3 mW (estimate) | sign-off power, r18 |
+Release 1.0 is commit 44e2521, signed off with the release bars in record
+r16; its layout held only two of nine units in their regions. Release 1.1
+changes the floorplan (r17), registers the lanes' hand-over so that lane 1
+could stay in the east arm (review entry R38, an RTL change after the
+freeze: the bench passes unchanged and the turnaround is 111 cycles, was
+110), adds a capture mode to sign-off with its hand-off SDC (r16b), and
+adds a bench event that catches mutant 26 and a check of the lane
+registers behind closed gates (r16a). The pins and the LEF are those of
+1.0; the Liberty views, insertion delays and IR figures are the new
+layout's (integration notes, sections 3.2 and 6.3). Section 3 of r19 compares
+the two releases.
 
 ## RTL freeze
 
@@ -94,38 +76,40 @@ the project's configuration, and its area a goal of the locked limits.
 
 ## Targets and results
 
-Each figure names the run or record that made it. Figures of r16 come from
-the release run on commit 44e2521 and the project's own checks in the same
-clone, and equal those of r15. Figures that rest on the typical-only SRAM
-views are estimates.
+Each figure names the run or record that made it. Figures of r19 come from
+the release run on commit ae09d8f and the project's own checks in the same
+clone, and equal those of the recording run r18; figures of r16 are
+release 1.0's. Figures that rest on the typical-only SRAM views are
+estimates.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Event interval, 256 tracks | 7,500 cycles at most | 6,987 cycles | sign-off bench, r16 |
-| Step turnaround | 224 cycles at most | 110 cycles | sign-off bench, r16 |
-| Vertices and weights against the model | bit-exact | 12 of 12 bench runs pass, also on both netlists (24 of 24) | sign-off bench and gatesim, r16 |
-| Setup at SS, func, extracted | 0 or better | +97.0 ps (estimate) | sign-off slack, r16 |
-| Hold, func and shift, extracted | 0 or better | +10.7 FF, +28.7 SS ps (estimate) | sign-off slack, r16 |
-| Setup and hold, capture, extracted | 0 or better | +4.321 ns SS, +10.7 ps FF (estimate) | sign-off slack on the r15 layout, r16b |
-| Skew, flops and SRAM clock pins | 80 ps at most | 64.7 ps SS, 47.5 ps FF (estimate) | make targets, r16 |
-| Insertion delay with SRAM pins | 350 ps at most | 307.0 ps SS, 182.4 ps FF (estimate) | make targets, r16 |
-| Hold buffers | under 10% of cell area | 3.62% | make targets, r16 |
-| SLVT share | 25% of cells at most | 9.93% | make targets, r16 |
-| Static IR drop, nominal bump offset | 3% per rail | 1.38% VDD, 1.75% VSS (estimate) | sign-off ir, r16 |
-| Static IR drop, worst bump offset | 3% per rail | 2.64% VDD, 2.49% VSS (estimate) | sign-off ir on copies, release layout, r16 |
-| DRC and LVS | clean | clean; a second DRC draw also clean (r15) | sign-off drc, lvs, r16 |
-| Router markers | none | 0 (sign-off check), 0 (flow's router) | sign-off routing and flow, r16 |
-| Global route | no edge short of tracks | 0 short; 1 edge over the adjusted capacity, in the reserve | flow, r16 |
-| Power on the workload | - | 132.5 mW (estimate) | sign-off power, r16 |
-| Starting utilization over the L | 53% | 52.9% | floorplan, r16 |
-| Units in their floorplan regions | every unit | 2 of 9; 7 listed open | make check-floorplan, r09, r16 |
-| Cell count | about 50,000 (estimate) | 118,926 synthesized, 137,769 placed | sign-off size, placement, r16 |
-| Final netlist against the synthesized one | proved equal | equal | sign-off equiv, r16 |
-| Placed netlist against the RTL | proved equal | equal | equivalence check in make ci |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20; 27 of 30 after the release (r16a) | sign-off mutants, r16 |
-| Line and branch coverage | 90% | 98.9% lines, 97.2% branches | sign-off coverage, r16 |
-| Scan chains flushed on the final netlist | every chain | 8 chains, 61,416 bits, 0 errors | make own-checks, r16 |
-| Control outputs known after reset | every one | none unknown | make own-checks, r16 |
+| Target | Limit | Release 1.1 | Release 1.0 | Source |
+|---|---|---|---|---|
+| Event interval, 256 tracks | 7,500 cycles at most | 6,993 cycles | 6,987 cycles | sign-off bench, r19 / r16 |
+| Step turnaround | 224 cycles at most | 111 cycles | 110 cycles | sign-off bench, r19 / r16 |
+| Vertices and weights against the model | bit-exact | 12 of 12 bench runs pass, also on both netlists (24 of 24) | the same | sign-off bench and gatesim, r19 / r16 |
+| Setup at SS, func, extracted | 0 or better | +41.3 ps (estimate) | +97.0 ps (estimate) | sign-off slack, r19 / r16 |
+| Hold, func and shift, extracted | 0 or better | +9.9 FF, +28.6 SS ps (estimate) | +10.7 FF, +28.7 SS ps (estimate) | sign-off slack, r19 / r16 |
+| Setup and hold, capture, extracted | 0 or better | +4.379 ns SS, +9.9 ps FF (estimate) | +4.321 ns SS, +10.7 ps FF (estimate; r16b) | sign-off slack, r19 / r16b |
+| Skew, flops and SRAM clock pins | 80 ps at most | 64.8 ps SS, 41.9 ps FF (estimate) | 64.7 ps SS, 47.5 ps FF (estimate) | make targets, r19 / r16 |
+| Insertion delay with SRAM pins | 350 ps at most | 312.4 ps SS, 188.8 ps FF (estimate) | 307.0 ps SS, 182.4 ps FF (estimate) | make targets, r19 / r16 |
+| Hold buffers | under 10% of cell area | 1.77% | 3.62% | make targets, r19 / r16 |
+| SLVT share | 25% of cells at most | 6.38% | 9.93% | make targets, r19 / r16 |
+| Static IR drop, nominal bump offset | 3% per rail | 1.39% VDD, 1.75% VSS (estimate) | 1.38% VDD, 1.75% VSS (estimate) | sign-off ir, r19 / r16 |
+| Static IR drop, worst bump offset | 3% per rail | 2.66% VDD, 2.52% VSS (estimate) | 2.64% VDD, 2.49% VSS (estimate) | sign-off ir on copies, r18 and r20 / r16 |
+| DRC and LVS | clean | clean; three more DRC draws also clean (r20) | clean; a second DRC draw also clean (r15) | sign-off drc, lvs, r19 / r16 |
+| Router markers | none | 0 (sign-off check), 0 (flow's router) | 0, 0 | sign-off routing and flow, r19 / r16 |
+| Global route | no edge over the adjusted capacity | **41 edges over it, 0 short of tracks: open** | 1 edge over it, in the reserve | flow, r19 / r16 |
+| Power on the workload | - | 134.3 mW (estimate) | 132.5 mW (estimate) | sign-off power, r19 / r16 |
+| Starting utilization over the L | 53% | 53.7% (netlist after R38) | 52.9% | floorplan, r19 / r16 |
+| Units in their floorplan regions | every unit | 9 of 9, no open miss | 2 of 9; 7 listed open | make check-floorplan, r19 / r16 |
+| Cell count | about 50,000 (estimate) | 121,474 synthesized, 138,562 placed | 118,926 synthesized, 137,769 placed | sign-off size, placement, r19 / r16 |
+| Final netlist against the synthesized one | proved equal | equal | equal | sign-off equiv, r19 / r16 |
+| Placed netlist against the RTL | proved equal | equal | equal | equivalence check in make ci |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 | sign-off mutants, r19 / r16 |
+| Line and branch coverage | 90% | 98.9% lines, 97.2% branches | the same | sign-off coverage, r19 / r16 |
+| Scan chains flushed on the final netlist | every chain | 8 chains, 64,584 bits, 0 errors | 8 chains, 61,416 bits, 0 errors | make own-checks, r19 / r16 |
+| Control outputs known after reset | every one | none unknown | none unknown | make own-checks, r19 / r16 |
+| Lane registers behind closed gates | none changes | none in 12 bench runs | - | make lane-hold, r19 |
 
 Since release 1.0, scan test is timed in two modes beside mission mode,
 both on the tester's 100 MHz clocks in phase. Shift mode holds scan_en at 1, and since the kit's
@@ -134,21 +118,28 @@ a capture edge. Capture mode leaves scan_en free with the 5 ns budget of
 the other test inputs, so the enable's own paths to the 19,955 scan flops
 and both lane clock gates are timed too. On the layout of r15 capture mode
 met setup by 4.321 ns at SS and hold by 10.7 ps at FF (estimate), and
-scan_en's paths met hold by 30.8 ps (r16b). The capture edge is timed at
+scan_en's paths met hold by 30.8 ps (r16b); on release 1.1's layout the
+release run gives 4.379 ns and 9.9 ps (r19). The capture edge is timed at
 100 MHz only, not at the mission period. The scan-shift simulation, on
 zero-delay cell models, checks only the chains' connections and
 polarities. The flow's own report, which leaves scan_en free, showed its
 paths to the register port's flops 3 ps past the one-period bound on an
 earlier layout of the closure, and met on the final one (r15).
 
-Seven of the nine units land outside their regions of the specification's
-floorplan (section 10.2). Fences that held the lanes in their arms left
-global routing far over capacity with this macro plan (r09); the floorplan
-check lists them as open, and fails when one comes into place or another
-strays.
+All nine units lie in their regions of the specification's floorplan
+(section 10.2), held by fences in global placement that are removed for
+the clock tree and the repairs. The floorplan check measures each unit's
+registers, clock gates and macro wrappers against its region and fails
+when one strays; a moved pin and a moved unit make it fail. Three plans
+were judged at global route before this one was chosen (r17).
 
-Both mutant draws pass on commit d6b0c97 (r16a): the default draw catches 27
-of 30 and 19 of 20, and the second (`--seed 2`) 27 of 30 and 18 of 20. Its
+The release run of 1.1 catches 27 of 30 mutants in the default draw and 19
+of 20 in its control draw, with survivors 17, 18, 22 and 101, as on commit
+d6b0c97 before the hand-over was registered (r16a). The second draw
+(`--seed 2`) on release 1.1's RTL catches 27 of 30 and 17 of 20, with
+r16a's survivors 0, 4, 20, 91 and 97 and mutant 103, a reset value of
+res_tx's track counter that the first edge out of reset overwrites before
+any read (r19, section 4). The
 framing case catches the lin_write mutant 26 with a 256-track short event.
 Every other survivor has a reason shown on the RTL as built. Mutant 18 (a
 bit of the solver's final-product length) has a proof whose exhaustive step
@@ -204,6 +195,7 @@ and the early sign-off run on the placed DEF.
 | `make release` | the same whole run with the release bars, after a recording run of the same commit |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/views` |
 | `make pictures` | the placed and routed layout pictures in `doc/images` |
+| `make overflow-units` | the units whose nets use the global-route edges over the adjusted capacity, by place |
 | `make unit-table` | cells, registers, buffers, inverters and area of the synthesized netlist by unit |
 | `make own-checks` | scan-shift simulation, four-state reset check, lane registers behind closed lane gates, clock and cell-share targets |
 | `make ci` | the checks above |
