@@ -217,6 +217,24 @@ not produce the figure.
      - 41 edges (reserve)
      - 0
      - 20,415.6
+   * - r19_release
+     - ae09d8f
+     - release 1.1, release run, SIGNOFF PASS
+     - +41.3
+     - 0
+     - +9.9
+     - 41 edges (reserve)
+     - 0
+     - 20,415.6
+   * - r20_overflow_drc_ir
+     - 958b57c, ae09d8f
+     - edges over the reserve read; DRC draws 2 to 4; north-west IR offsets
+     - -
+     - -
+     - -
+     - 41 edges (reserve); probe 94, 1 short
+     - 0
+     - -
 
 2. Recorded figures
 ===================
@@ -226,7 +244,8 @@ commit 958b57c, the plan 3 layout with the registered hand-over. The
 sign-off command writes it when ``make signoff`` runs it with
 ``--record``, and later runs compare their figures with it. The release
 run r16 of release 1.0 compared its figures with those of r15, which this
-record replaces. A release run of 958b57c has not been made.
+record replaces. The release run r19 of release 1.1 (commit ae09d8f, the
+layout of 958b57c) compared its figures with it and found each equal.
 
 3. RTL freeze
 =============
