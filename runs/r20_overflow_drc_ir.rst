@@ -147,7 +147,12 @@ band's edges fall from 17 to 3; 14 edges remain, in the west (4), the
 east arm (4), the band (3) and elsewhere (3). The probe misses the
 insertion cap of 350 ps at SS by 13.4 ps: its tree has 196 buffers more
 and every sink arrives later, the earliest at 291.0 ps (tstore bank 1)
-against 247.6 ps, and the latest at a solver register, 363.4 ps. It is
+against 247.6 ps, and the latest at a solver register, 363.4 ps. The tree
+builder's log gives the shape: 846 leaf buffers driving mostly 21 to 28
+pins each and paths 8 to 11 buffers deep, where 3c's 728 leaves drive 30
+each (the clustering limit) at depths of 7 to 8, with 307.4 ps against
+351.0 ps of latency before the repairs. Why its leaves cluster smaller
+was not found. It is
 therefore no release layout as it stands. Its slack, route and floorplan
 figures make it the starting point of the next plan, which has to bring
 the tree back under the cap and clear the remaining 14 edges; its IR drop
