@@ -630,8 +630,11 @@ pins. The track store feeds both lanes from its pin channels' mouths: lane
 0 lies north of the first pair, and lane 1 takes the strip east of the
 track store as well as the east arm. sched takes the event header from
 trk_rx and its settings from regs, so it lies in the west column with
-them. The vertex state stands against the notch's west edge, north of the
-result pins, with its pins towards the hub.
+them. The vertex state stands against the notch's west edge at the core's
+north edge, with its pins towards the hub. Below it, the hub's east part
+from the result pins up is left to the read data that leave its pin strip
+southwards, to res_tx and the register port; placed lower, at y = 137 um,
+it left 17 global-route edges over the reserve at its face (r20, r21).
 
 Every macro has its pins on its west edge on M4 and blocks M1 to M4. Macros
 are therefore placed in pairs, one mirrored, with their pins facing a
@@ -650,12 +653,14 @@ track store         46.656, 71.388,       1.104                 MY, R0 in each p
                     (A0 B0 A1 B1 A2 B2)
 lane 0 weights      45.684, 62.046        138.048, 182.064      MY, R0
 lane 1 weights      274.158, 290.520      1.104, 45.120         MY, R0
-vertex state        165.672               137.040               R0
+vertex state        165.672               177.264               R0
 ==================  ====================  ====================  ========================
 
 The pin channels and their mouths, 6 um beyond the macros, keep a partial
-placement blockage of 30% in global placement, and so does an 8 um strip
-in front of the vertex state's 523 pins.
+placement blockage of 30% in global placement, and so do an 8 um strip
+in front of the vertex state's 523 pins and the notch's inner corner, x =
+196 to 214 um and y = 92 to 111.5 um, where lane 1's hand-over and norm's
+exchange with lane 0 turn the corner (r21).
 
 The units are held by fences in global placement, because the placer
 keeps every other cell out of a region. The fences are removed after it,

@@ -66,7 +66,8 @@ set channel_mouth     6.0
 set sliver_height     14.0
 set tstore_west       46.656
 set wstore0_west      45.684
-set vstate_bottom     137.0
+set vstate_bottom     177.26
+set corner_zone       {196 92 214 111.5}
 
 # ---------------------------------------------------------------------------
 # Pins

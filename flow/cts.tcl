@@ -47,13 +47,22 @@ set sram_lead      20.0
 set cluster_size     30
 set cluster_diameter 60
 
+# Leaf slew aim. Where the rows have room the tree builder aims its leaves at
+# the libraries' slew of 37.5 ps and fills clusters only up to that; with
+# the vertex state at the hub's north edge the hub's rows have room, and the
+# tree grew to about 1,030 buffers over 8 to 11 levels and 363 ps at SS.
+# The packed layouts before it reached 45 ps at the registers with clusters
+# of 30. Aiming at 45 ps gives clusters of 30 and 7 to 8 levels again.
+set leaf_slew        45
+
 set cts_args [expr {[info exists ::env(PNR_CTS_ARGS)] ? $::env(PNR_CTS_ARGS) : ""}]
 if {[llength $cts_args]} {
   set_clock_latency -clock clk -$sram_lead [sram_clock_pins]
 }
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew -sink_clustering_enable \
-  -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter {*}$cts_args
+  -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+  -max_slew $leaf_slew {*}$cts_args
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

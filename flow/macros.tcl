@@ -139,10 +139,14 @@ if {$strip_high - $strip_low < $sliver_height} {
 }
 
 # ---------------------------------------------------------------------------
-# Vertex state: against the notch, north of the result pins
+# Vertex state: against the notch, at the core's north edge
 # ---------------------------------------------------------------------------
 # Its pins face west, towards the solver and the result transmitter, and its
 # east edge is flush with the notch, so that no wire has to pass east of it.
+# It stands at the north edge (vstate_bottom), which leaves the hub's east
+# part, from the result pins up to the macro, to the read data that leave
+# its pin strip southwards for res_tx and the register port. Placed lower,
+# at y = 137 um, their wires left 17 edges over the reserve at its face.
 set vstate [find_macros $vstate_query 1]
 set inst [lindex $vstate 0 end]
 lassign [macro_size $inst] vstate_w vstate_h
@@ -153,3 +157,14 @@ put_macro $inst $x $vstate_bottom R0
 set channel [list [expr {$x - $macro_halo - $pin_channel}] $vstate_bottom $x [expr {$vstate_bottom + $vstate_h}]]
 create_blockage -region $channel -max_density $channel_density
 puts [format "macros: pin channel %.3f %.3f %.3f %.3f at %d %% density" {*}$channel $channel_density]
+
+# ---------------------------------------------------------------------------
+# Inner corner: the buses that turn it
+# ---------------------------------------------------------------------------
+# Lane 1's hand-over to the solver and norm's exchange with lane 0 pass the
+# notch's inner corner between lane 1's strip, norm and the band north of
+# the track store. Global route left its edges over the reserve there, in
+# the top of norm's region, so the corner keeps the pin channels' partial
+# blockage in global placement too.
+create_blockage -region $corner_zone -max_density $channel_density
+puts [format "macros: inner corner %.3f %.3f %.3f %.3f at %d %% density" {*}$corner_zone $channel_density]
