@@ -16,6 +16,13 @@ the inner corner. Every figure below that rests on the SRAMs' typical-only
 timing views (slack, insertion delay, skew, power and IR drop) is an
 estimate. Figures name the run that made them.
 
+These notes describe release 1.2's candidate on the main branch: release
+1.1's RTL, outline, pins and LEF on a new layout, signed off by its
+recording run (r22) but not yet by a release run. Its Liberty views,
+insertion delays and IR figures differ from 1.1's, and sections 3.2 and
+6.3 give both. Until 1.2 is released, a chip takes release 1.1's views
+and notes from commit ae09d8f.
+
 ``make views`` builds the hand-off views from the final layout, and every
 clean rebuild by ``make signoff`` builds and checks them. The abstract and
 both timing models are also kept under ``views/``, and every whole sign-off
@@ -134,32 +141,34 @@ synchronizer, and is bounded by one core period of delay in the func mode.
 ----------------------------
 
 One tree on clk balances the flops and the macros' clock pins. The tree of
-the plan 3 layout (r17, make targets on commit cbc52f5) gave the figures
-below with extracted parasitics. They include the macro pins and are
+release 1.2's layout (r21, make targets on the final database of commit
+aad2483) gave the figures below with extracted parasitics, beside those of
+release 1.1 (r17, commit cbc52f5). They include the macro pins and are
 estimates.
 
-======================================  ==========  ==========  =========
-Figure                                  SS          FF          Limit
-======================================  ==========  ==========  =========
-insertion delay, flops and SRAM pins    312.4 ps    188.8 ps    350 ps
-skew, flops and SRAM pins               64.8 ps     41.9 ps     80 ps
-======================================  ==========  ==========  =========
+======================================  ==================  ==================  =========
+Figure                                  1.2, SS / FF        1.1, SS / FF        Limit
+======================================  ==================  ==================  =========
+insertion delay, flops and SRAM pins    314.6 / 197.0 ps    312.4 / 188.8 ps    350 ps
+skew, flops and SRAM pins               71.4 / 48.8 ps      64.8 / 41.9 ps      80 ps
+======================================  ==================  ==================  =========
 
 Each timing model is one Liberty cell of the func mode at one corner, and
 its arcs count from the edge at its clk or reg_clk pin. The insertion delay
 is carried as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
 of each clock pin, which a top's timer uses in place of the measured tree.
-Their values in the models under ``views/`` (release 1.1, the plan 3
-layout of r17) at zero
-input slew and a rising edge are given below. They rest in part on the
-SRAMs' typical view and are estimates.
+Their values in the models under ``views/`` (release 1.2, the layout of
+r21) at zero input slew and a rising edge are given below, with release
+1.1's. They rest in part on the SRAMs' typical view and are estimates. A
+top that timed against 1.1's models must time again: the clk arcs are
+14.6 to 20.9 ps later at SS and 6.9 to 13.3 ps later at FF.
 
-========  ======================  ======================
-Clock     SS, early / late        FF, early / late
-========  ======================  ======================
-clk       227.2 / 263.1 ps        142.8 / 167.7 ps
-reg_clk   58.7 / 67.0 ps          37.6 / 43.3 ps
-========  ======================  ======================
+========  ======================  ======================  ======================  ======================
+Clock     1.2, SS, early / late   1.2, FF, early / late   1.1, SS, early / late   1.1, FF, early / late
+========  ======================  ======================  ======================  ======================
+clk       241.7 / 284.0 ps        149.8 / 180.9 ps        227.2 / 263.1 ps        142.8 / 167.7 ps
+reg_clk   48.7 / 55.7 ps          31.9 / 36.2 ps          58.7 / 67.0 ps          37.6 / 43.3 ps
+========  ======================  ======================  ======================  ======================
 
 The models were written without a driving cell on the ports, so no arc
 holds the delay of a driver that the top replaces with its own. Outputs
@@ -169,8 +178,9 @@ must apply the mission constraints' cell and net derates to the model as
 to any other cell. The mission constraints derate no timing checks, so the
 check arcs are not derated twice. With every port budget at 0, the models'
 port slacks agreed with flat timing of the routed block within 0.8 ps at
-each corner (r12, 484 slacks a corner), and within 0.78 ps at SS and
-0.57 ps at FF on release 1.1's models (r18, r19).
+each corner (r12, 484 slacks a corner), within 0.78 ps at SS and
+0.57 ps at FF on release 1.1's models (r18, r19), and within 1.29 ps at
+SS and 0.59 ps at FF on release 1.2's (r22).
 
 3.3 Port budgets
 ----------------
@@ -344,26 +354,38 @@ at 5 mW (all six active), each 256x32 at 2 mW and the 64x256 at 4 mW. The
 drop peaks at the east arm's south-east weight store, and is worst for a
 rail when its nearest pad column and lowest pad row lie as far from that
 corner as the array allows: offset (12.1, 7.9) um for VDD and
-(32.1, 27.9) um for VSS. The vertex state's worst offset, (32.1, 20.4) um,
-was measured too, and its drop still peaks at that weight store. Lane 0's
-weight stores in the north-west corner give each rail a worst offset of
-its own there, (7.9, 17.3) um for VDD and (27.9, 37.3) um for VSS, by the
-same reasoning; both were measured and stay about a point under the
-south-east figures. The figures of release 1.1 are given below (r18,
-section 2, and r20, section 4; the release run r19 measured the nominal
-offset again with the same result), with release 1.0's for comparison
-(r16, section 4). All are estimates.
+(32.1, 27.9) um for VSS. Lane 0's weight stores in the north-west corner
+give each rail a worst offset of its own there, (7.9, 17.3) um for VDD and
+(27.9, 37.3) um for VSS, by the same reasoning. In release 1.2 the vertex
+state stands at the core's north edge, and its worst offsets are those
+that leave its nearest pad column at x = 152.1 um, the last that lies
+8 um inside the north arm, and its highest pad row at y = 177.3 um, under
+its south edge: (32.1, 17.3) um for VDD and (12.1, 37.3) um for VSS. The
+figures of each release are given below: release 1.2's from its recording
+run and the cases of r22, release 1.1's from r18 and r20 (section 4) and
+release 1.0's from r16 (section 4). All are estimates.
 
-============================  ================  ================
-Placement                     VDD, 1.0 / r18    VSS, 1.0 / r18
-============================  ================  ================
-(0, 0) um, nominal            1.38% / 1.39%     1.75% / 1.75%
-(12.1, 7.9) um, VDD's worst   2.64% / 2.66%     1.33% / 1.33%
-(32.1, 27.9) um, VSS's worst  1.78% / 1.78%     2.49% / 2.52%
-(32.1, 20.4) um               - / 1.64%         - / 2.44%
-(7.9, 17.3) um, north-west    - / 1.51%         - / 1.65%
-(27.9, 37.3) um, north-west   - / 1.96%         - / 1.25%
-============================  ================  ================
+============================  ==================  ==================
+Placement                     VDD, 1.0/1.1/1.2    VSS, 1.0/1.1/1.2
+============================  ==================  ==================
+(0, 0) um, nominal            1.38/1.39/1.39%     1.75/1.75/1.75%
+(12.1, 7.9) um, VDD's worst   2.64/2.66/2.67%     1.33/1.33/1.33%
+(32.1, 27.9) um, VSS's worst  1.78/1.78/1.78%     2.49/2.52/2.52%
+(7.9, 17.3) um, north-west    -/1.51/1.40%        -/1.65/1.65%
+(27.9, 37.3) um, north-west   -/1.96/1.97%        -/1.25/1.25%
+(32.1, 20.4) um, 1.1's        -/1.64/-            -/2.44/-
+vertex state
+(32.1, 17.3) um, 1.2's        -/-/1.68%           -/-/2.27%
+vertex state, VDD
+(12.1, 37.3) um, 1.2's        -/-/2.58%           -/-/1.23%
+vertex state, VSS
+============================  ==================  ==================
+
+In release 1.2 the south-east cases and the vertex state's VDD case peak
+at lane 1's south-east weight store; each north-west case peaks in the
+north-west on its own rail, as derived; at (12.1, 37.3) um the VSS rail
+peaks at the vertex state itself, at 1.23%. The worst figures are still
+those of the south-east offsets.
 
 The block's drop adds to the chip's own drop in the package, the bumps and
 the chip's top metal up to the pads. The chip's budget for a rail must
@@ -373,9 +395,9 @@ block's edge was not counted, so the figures hold whether or not the chip
 connects it to the block.
 
 The block drew 132.5 mW on the sign-off workload in the release run
-(r16), and release 1.1 134.3 mW (r18, and the release run r19). These are
-estimates, since the
-SRAMs' power rests on their typical view.
+(r16), release 1.1 134.3 mW (r18, and the release run r19) and release
+1.2's candidate 134.5 mW (r22). These are estimates, since the SRAMs'
+power rests on their typical view.
 
 7. Notch edges
 ==============

@@ -235,6 +235,25 @@ not produce the figure.
      - 41 edges (reserve); probe 94, 1 short
      - 0
      - -
+   * - r21_leaf_slew_corner
+     - 2657226, aad2483
+     - eight attempts at global route; the chosen one, G, through the flow
+       to GDS
+     - +62.8 (flow)
+     - 0
+     - +12.1 (flow)
+     - 8 edges (reserve), 0 short
+     - 0 (router)
+     - 20,512.0
+   * - r22_recording_1_2
+     - cc5bb55
+     - release 1.2 candidate, recording run, SIGNOFF PASS; seven IR offsets
+     - +83.0
+     - 0
+     - +10.4
+     - 8 edges (reserve)
+     - 0
+     - 20,512.0
 
 2. Recorded figures
 ===================

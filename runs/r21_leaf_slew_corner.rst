@@ -3,9 +3,9 @@
 .. the inner corner
 .. ===========================================================================
 
-===================================================================
+====================================================================
 r21: the raised vertex state, the leaves' slew aim, the inner corner
-===================================================================
+====================================================================
 
 1. Scope
 ========

@@ -11,15 +11,16 @@ with 15 SRAM macros on an L-shaped outline of 300.0 x 225.2 um.
 |---|---|
 | ![Routed layout](doc/images/routed.png) | ![Registers by unit](doc/images/units.png) |
 
-The pictures show the layout of release 1.1, made by commit cbc52f5 (run
-r17) and unchanged up to the release commit. It follows the floorplan
-planned from the measured connections: the west column with the track
-pins, lane 0 in the north arm, lane 1 in the east arm and the strip beside
-the track store, norm at the notch's inner corner, and the solver, res_tx
-and the vertex state in the hub north of the track store. The right-hand
-picture draws every register in its unit's colour with the unit's region
-outlined; all nine units lie in their regions. `make pictures` draws both,
-with doc/images/placed.png and doc/images/congestion.png.
+The pictures show the layout of the release 1.2 candidate, made by commit
+aad2483 (run r21) and unchanged up to the recording run's commit. It
+follows the floorplan planned from the measured connections: the west
+column with the track pins, lane 0 in the north arm, lane 1 in the east arm
+and the strip beside the track store, norm at the notch's inner corner, the
+solver and res_tx in the hub north of the track store, and the vertex state
+at the hub's north edge against the notch. The right-hand picture draws
+every register in its unit's colour with the unit's region outlined; all
+nine units lie in their regions. `make pictures` draws both, with
+doc/images/placed.png and doc/images/congestion.png.
 
 **Release 1.1 is commit ae09d8f, signed off: SIGNOFF PASS with the release
 bars (record r19).** `make release` in a fresh clone of that commit with an
@@ -40,6 +41,25 @@ capacity, all with free tracks, against the target of none (r17, r20); the
 DRC deck runs on sampled windows (143 of 713 in the release run, 333 in
 four draws, r20); and the worst bump offsets rest on a derivation and
 six measured offsets, not on a scan of every offset (r18, r20).
+
+**The main branch holds the release 1.2 candidate: release 1.1's RTL and
+netlist on a new layout, signed off by the recording run r22 on commit
+cc5bb55 (SIGNOFF PASS, 29 passed), whose figures runs/signoff.csv now
+records. Its release run, with the release bars, is still to be
+made, so 1.2 is not released, and a chip takes release 1.1's views from
+commit ae09d8f until it is.** The layout raises the vertex state to the
+core's north edge, aims the clock tree's leaves at 45 ps, the slew that
+release 1.1's registers saw, and keeps the logic thin at the notch's inner
+corner (r21). Global route leaves 8 edges over the adjusted capacity, all
+with free tracks, where 1.1 left 41; the target of none stays open, with
+the edges and their nets listed in r21. The outline, the pins and the LEF
+are those of 1.1; the Liberty views, the insertion delays and the IR
+figures are the new layout's (integration notes, sections 3.2 and 6.3).
+The project's own checks passed in the recording run's target, and the
+worst bump offsets were measured on this layout, including the vertex
+state's own (r22). Also open on it: DRC ran on the default draw of 143 of
+713 windows, and the worst bump offsets rest on derivations and seven
+measured offsets, not on a scan of every offset.
 
 Release 1.0 is commit 44e2521, signed off with the release bars in record
 r16; its layout held only two of nine units in their regions. Release 1.1
@@ -72,44 +92,45 @@ the project's configuration, and its area a goal of the locked limits.
 | Die (bounding box) | 300.024 x 225.180 um, 67,559.4 um^2 |
 | Notch | 100.008 x 112.590 um, north-east corner |
 | L area | 56,299.5 um^2 |
-| Starting utilization over the L | 52.9% |
+| Starting utilization over the L | 52.9% | 53.7% (netlist after R38) | 52.9%, r22 / r19 / r16 |
 
 ## Targets and results
 
-Each figure names the run or record that made it. Figures of r19 come from
-the release run on commit ae09d8f and the project's own checks in the same
-clone, and equal those of the recording run r18; figures of r16 are
-release 1.0's. Figures that rest on the typical-only SRAM views are
-estimates.
+Each figure names the run or record that made it. Figures of r22 come from
+the recording run of the release 1.2 candidate on commit cc5bb55 and the
+project's own checks in the same clone; figures of r19 come from the
+release run of 1.1 on commit ae09d8f and equal those of its recording run
+r18; figures of r16 are release 1.0's. Figures that rest on the
+typical-only SRAM views are estimates.
 
-| Target | Limit | Release 1.1 | Release 1.0 | Source |
-|---|---|---|---|---|
-| Event interval, 256 tracks | 7,500 cycles at most | 6,993 cycles | 6,987 cycles | sign-off bench, r19 / r16 |
-| Step turnaround | 224 cycles at most | 111 cycles | 110 cycles | sign-off bench, r19 / r16 |
-| Vertices and weights against the model | bit-exact | 12 of 12 bench runs pass, also on both netlists (24 of 24) | the same | sign-off bench and gatesim, r19 / r16 |
-| Setup at SS, func, extracted | 0 or better | +41.3 ps (estimate) | +97.0 ps (estimate) | sign-off slack, r19 / r16 |
-| Hold, func and shift, extracted | 0 or better | +9.9 FF, +28.6 SS ps (estimate) | +10.7 FF, +28.7 SS ps (estimate) | sign-off slack, r19 / r16 |
-| Setup and hold, capture, extracted | 0 or better | +4.379 ns SS, +9.9 ps FF (estimate) | +4.321 ns SS, +10.7 ps FF (estimate; r16b) | sign-off slack, r19 / r16b |
-| Skew, flops and SRAM clock pins | 80 ps at most | 64.8 ps SS, 41.9 ps FF (estimate) | 64.7 ps SS, 47.5 ps FF (estimate) | make targets, r19 / r16 |
-| Insertion delay with SRAM pins | 350 ps at most | 312.4 ps SS, 188.8 ps FF (estimate) | 307.0 ps SS, 182.4 ps FF (estimate) | make targets, r19 / r16 |
-| Hold buffers | under 10% of cell area | 1.77% | 3.62% | make targets, r19 / r16 |
-| SLVT share | 25% of cells at most | 6.38% | 9.93% | make targets, r19 / r16 |
-| Static IR drop, nominal bump offset | 3% per rail | 1.39% VDD, 1.75% VSS (estimate) | 1.38% VDD, 1.75% VSS (estimate) | sign-off ir, r19 / r16 |
-| Static IR drop, worst bump offset | 3% per rail | 2.66% VDD, 2.52% VSS (estimate) | 2.64% VDD, 2.49% VSS (estimate) | sign-off ir on copies, r18 and r20 / r16 |
-| DRC and LVS | clean | clean; three more DRC draws also clean (r20) | clean; a second DRC draw also clean (r15) | sign-off drc, lvs, r19 / r16 |
-| Router markers | none | 0 (sign-off check), 0 (flow's router) | 0, 0 | sign-off routing and flow, r19 / r16 |
-| Global route | no edge over the adjusted capacity | **41 edges over it, 0 short of tracks: open** | 1 edge over it, in the reserve | flow, r19 / r16 |
-| Power on the workload | - | 134.3 mW (estimate) | 132.5 mW (estimate) | sign-off power, r19 / r16 |
-| Starting utilization over the L | 53% | 53.7% (netlist after R38) | 52.9% | floorplan, r19 / r16 |
-| Units in their floorplan regions | every unit | 9 of 9, no open miss | 2 of 9; 7 listed open | make check-floorplan, r19 / r16 |
-| Cell count | about 50,000 (estimate) | 121,474 synthesized, 138,562 placed | 118,926 synthesized, 137,769 placed | sign-off size, placement, r19 / r16 |
-| Final netlist against the synthesized one | proved equal | equal | equal | sign-off equiv, r19 / r16 |
-| Placed netlist against the RTL | proved equal | equal | equal | equivalence check in make ci |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 | sign-off mutants, r19 / r16 |
-| Line and branch coverage | 90% | 98.9% lines, 97.2% branches | the same | sign-off coverage, r19 / r16 |
-| Scan chains flushed on the final netlist | every chain | 8 chains, 64,584 bits, 0 errors | 8 chains, 61,416 bits, 0 errors | make own-checks, r19 / r16 |
-| Control outputs known after reset | every one | none unknown | none unknown | make own-checks, r19 / r16 |
-| Lane registers behind closed gates | none changes | none in 12 bench runs | - | make lane-hold, r19 |
+| Target | Limit | 1.2 candidate | Release 1.1 | Release 1.0 | Source |
+|---|---|---|---|---|---|
+| Event interval, 256 tracks | 7,500 cycles at most | 6,993 cycles | 6,993 cycles | 6,987 cycles | sign-off bench, r22 / r19 / r16 |
+| Step turnaround | 224 cycles at most | 111 cycles | 111 cycles | 110 cycles | sign-off bench, r22 / r19 / r16 |
+| Vertices and weights against the model | bit-exact | 12 of 12 bench runs pass, also on both netlists (24 of 24) | 12 of 12 bench runs pass, also on both netlists (24 of 24) | the same | sign-off bench and gatesim, r22 / r19 / r16 |
+| Setup at SS, func, extracted | 0 or better | +83.0 ps (estimate) | +41.3 ps (estimate) | +97.0 ps (estimate) | sign-off slack, r22 / r19 / r16 |
+| Hold, func and shift, extracted | 0 or better | +10.4 FF, +33.6 SS ps (estimate) | +9.9 FF, +28.6 SS ps (estimate) | +10.7 FF, +28.7 SS ps (estimate) | sign-off slack, r22 / r19 / r16 |
+| Setup and hold, capture, extracted | 0 or better | +4.381 ns SS, +10.4 ps FF (estimate) | +4.379 ns SS, +9.9 ps FF (estimate) | +4.321 ns SS, +10.7 ps FF (estimate; r16b) | sign-off slack, r22 / r19 / r16b |
+| Skew, flops and SRAM clock pins | 80 ps at most | 71.4 ps SS, 48.8 ps FF (estimate) | 64.8 ps SS, 41.9 ps FF (estimate) | 64.7 ps SS, 47.5 ps FF (estimate) | make targets, r22 / r19 / r16 |
+| Insertion delay with SRAM pins | 350 ps at most | 314.6 ps SS, 197.0 ps FF (estimate) | 312.4 ps SS, 188.8 ps FF (estimate) | 307.0 ps SS, 182.4 ps FF (estimate) | make targets, r22 / r19 / r16 |
+| Hold buffers | under 10% of cell area | 2.12% | 1.77% | 3.62% | make targets, r22 / r19 / r16 |
+| SLVT share | 25% of cells at most | 7.41% | 6.38% | 9.93% | make targets, r22 / r19 / r16 |
+| Static IR drop, nominal bump offset | 3% per rail | 1.39% VDD, 1.75% VSS (estimate) | 1.39% VDD, 1.75% VSS (estimate) | 1.38% VDD, 1.75% VSS (estimate) | sign-off ir, r22 / r19 / r16 |
+| Static IR drop, worst bump offset | 3% per rail | 2.67% VDD, 2.52% VSS (estimate) | 2.66% VDD, 2.52% VSS (estimate) | 2.64% VDD, 2.49% VSS (estimate) | sign-off ir on copies, r22 / r18 and r20 / r16 |
+| DRC and LVS | clean | clean | clean; three more DRC draws also clean (r20) | clean; a second DRC draw also clean (r15) | sign-off drc, lvs, r22 / r19 / r16 |
+| Router markers | none | 0 (sign-off check), 0 (flow's router) | 0 (sign-off check), 0 (flow's router) | 0, 0 | sign-off routing and flow, r22 / r19 / r16 |
+| Global route | no edge over the adjusted capacity | **8 edges over it, 0 short of tracks: open** | **41 edges over it, 0 short of tracks: open** | 1 edge over it, in the reserve | flow, r21 / r19 / r16 |
+| Power on the workload | - | 134.5 mW (estimate) | 134.3 mW (estimate) | 132.5 mW (estimate) | sign-off power, r22 / r19 / r16 |
+| Starting utilization over the L | 53% | 53.7% (netlist after R38) | 53.7% (netlist after R38) | 52.9% | floorplan, r22 / r19 / r16 |
+| Units in their floorplan regions | every unit | 9 of 9, no open miss | 9 of 9, no open miss | 2 of 9; 7 listed open | make check-floorplan, r22 / r19 / r16 |
+| Cell count | about 50,000 (estimate) | 121,474 synthesized, 139,313 placed | 121,474 synthesized, 138,562 placed | 118,926 synthesized, 137,769 placed | sign-off size, placement, r22 / r19 / r16 |
+| Final netlist against the synthesized one | proved equal | equal | equal | equal | sign-off equiv, r22 / r19 / r16 |
+| Placed netlist against the RTL | proved equal | equal (CI run on cc5bb55) | equal | equal | equivalence check in make ci |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 | sign-off mutants, r22 / r19 / r16 |
+| Line and branch coverage | 90% | 98.9% lines, 97.2% branches | 98.9% lines, 97.2% branches | the same | sign-off coverage, r22 / r19 / r16 |
+| Scan chains flushed on the final netlist | every chain | 8 chains, 64,584 bits, 0 errors | 8 chains, 64,584 bits, 0 errors | 8 chains, 61,416 bits, 0 errors | make own-checks, r22 / r19 / r16 |
+| Control outputs known after reset | every one | none unknown | none unknown | none unknown | make own-checks, r22 / r19 / r16 |
+| Lane registers behind closed gates | none changes | none in 12 bench runs | none in 12 bench runs | - | make lane-hold, r22 / r19 |
 
 Since release 1.0, scan test is timed in two modes beside mission mode,
 both on the tester's 100 MHz clocks in phase. Shift mode holds scan_en at 1, and since the kit's
@@ -119,7 +140,8 @@ the other test inputs, so the enable's own paths to the 19,955 scan flops
 and both lane clock gates are timed too. On the layout of r15 capture mode
 met setup by 4.321 ns at SS and hold by 10.7 ps at FF (estimate), and
 scan_en's paths met hold by 30.8 ps (r16b); on release 1.1's layout the
-release run gives 4.379 ns and 9.9 ps (r19). The capture edge is timed at
+release run gives 4.379 ns and 9.9 ps (r19), and on the 1.2 candidate's
+the recording run +4.381 ns and +10.4 ps (r22). The capture edge is timed at
 100 MHz only, not at the mission period. The scan-shift simulation, on
 zero-delay cell models, checks only the chains' connections and
 polarities. The flow's own report, which leaves scan_en free, showed its
@@ -131,7 +153,8 @@ All nine units lie in their regions of the specification's floorplan
 the clock tree and the repairs. The floorplan check measures each unit's
 registers, clock gates and macro wrappers against its region and fails
 when one strays; a moved pin and a moved unit make it fail. Three plans
-were judged at global route before this one was chosen (r17).
+were judged at global route before release 1.1's was chosen (r17), and
+eight attempts on it before the 1.2 candidate's (r21).
 
 The release run of 1.1 catches 27 of 30 mutants in the default draw and 19
 of 20 in its control draw, with survivors 17, 18, 22 and 101, as on commit
