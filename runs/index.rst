@@ -254,17 +254,35 @@ not produce the figure.
      - 8 edges (reserve)
      - 0
      - 20,512.0
+   * - r23_release_1_2
+     - 353d82f
+     - release 1.2, release run, SIGNOFF PASS with the release bars
+     - +83.0
+     - 0
+     - +10.4
+     - 8 edges (reserve)
+     - 0
+     - 20,512.0
+   * - r24_roof_probes_drc
+     - 353d82f (worktrees), cc5bb55
+     - nine probes at global route, R1 to GDS; DRC draws 2 and 3 on
+       release 1.2
+     - +13.5 (R1, flow)
+     - -
+     - +11.9 (R1, flow)
+     - R1 2 edges; others 9 to 76
+     - 0
+     - -
 
 2. Recorded figures
 ===================
 
-runs/signoff.csv holds the main figures of the recording run r18 on
-commit 958b57c, the plan 3 layout with the registered hand-over. The
-sign-off command writes it when ``make signoff`` runs it with
-``--record``, and later runs compare their figures with it. The release
-run r16 of release 1.0 compared its figures with those of r15, which this
-record replaces. The release run r19 of release 1.1 (commit ae09d8f, the
-layout of 958b57c) compared its figures with it and found each equal.
+runs/signoff.csv holds the main figures of the recording run r22 on
+commit cc5bb55, the release 1.2 layout. The sign-off command writes it
+when ``make signoff`` runs it with ``--record``, and later runs compare
+their figures with it. The release run r23 of release 1.2 (commit
+353d82f) compared its figures with it and found each equal. Earlier,
+r18 recorded release 1.1's figures, which its release run r19 matched.
 
 3. RTL freeze
 =============

@@ -11,8 +11,8 @@ with 15 SRAM macros on an L-shaped outline of 300.0 x 225.2 um.
 |---|---|
 | ![Routed layout](doc/images/routed.png) | ![Registers by unit](doc/images/units.png) |
 
-The pictures show the layout of the release 1.2 candidate, made by commit
-aad2483 (run r21) and unchanged up to the recording run's commit. It
+The pictures show the layout of release 1.2, made by commit aad2483 (run
+r21) and unchanged up to the release commit 353d82f. It
 follows the floorplan planned from the measured connections: the west
 column with the track pins, lane 0 in the north arm, lane 1 in the east arm
 and the strip beside the track store, norm at the notch's inner corner, the
@@ -42,12 +42,12 @@ DRC deck runs on sampled windows (143 of 713 in the release run, 333 in
 four draws, r20); and the worst bump offsets rest on a derivation and
 six measured offsets, not on a scan of every offset (r18, r20).
 
-**The main branch holds the release 1.2 candidate: release 1.1's RTL and
-netlist on a new layout, signed off by the recording run r22 on commit
-cc5bb55 (SIGNOFF PASS, 29 passed), whose figures runs/signoff.csv now
-records. Its release run, with the release bars, is still to be
-made, so 1.2 is not released, and a chip takes release 1.1's views from
-commit ae09d8f until it is.** The layout raises the vertex state to the
+**Release 1.2 is commit 353d82f, signed off: SIGNOFF PASS with the release
+bars (record r23).** `make release` in a fresh clone of that commit with an
+empty build folder passed 30 checks, its figures equal those that the
+recording run r22 wrote to runs/signoff.csv, and the project's own checks
+passed in the same target. A chip takes release 1.2's views from that
+commit. The layout raises the vertex state to the
 core's north edge, aims the clock tree's leaves at 45 ps, the slew that
 release 1.1's registers saw, and keeps the logic thin at the notch's inner
 corner (r21). Global route leaves 8 edges over the adjusted capacity, all
@@ -57,8 +57,8 @@ are those of 1.1; the Liberty views, the insertion delays and the IR
 figures are the new layout's (integration notes, sections 3.2 and 6.3).
 The project's own checks passed in the recording run's target, and the
 worst bump offsets were measured on this layout, including the vertex
-state's own (r22). Also open on it: DRC ran on the default draw of 143 of
-713 windows, and the worst bump offsets rest on derivations and seven
+state's own (r22). Also open on it: DRC ran on 295 of the 713 windows in
+three draws (r23, r24), and the worst bump offsets rest on derivations and seven
 measured offsets, not on a scan of every offset.
 
 Release 1.0 is commit 44e2521, signed off with the release bars in record
@@ -97,13 +97,14 @@ the project's configuration, and its area a goal of the locked limits.
 ## Targets and results
 
 Each figure names the run or record that made it. Figures of r22 come from
-the recording run of the release 1.2 candidate on commit cc5bb55 and the
+the recording run of release 1.2 on commit cc5bb55, which its release run
+r23 on commit 353d82f matched and the
 project's own checks in the same clone; figures of r19 come from the
 release run of 1.1 on commit ae09d8f and equal those of its recording run
 r18; figures of r16 are release 1.0's. Figures that rest on the
 typical-only SRAM views are estimates.
 
-| Target | Limit | 1.2 candidate | Release 1.1 | Release 1.0 | Source |
+| Target | Limit | Release 1.2 | Release 1.1 | Release 1.0 | Source |
 |---|---|---|---|---|---|
 | Event interval, 256 tracks | 7,500 cycles at most | 6,993 cycles | 6,993 cycles | 6,987 cycles | sign-off bench, r22 / r19 / r16 |
 | Step turnaround | 224 cycles at most | 111 cycles | 111 cycles | 110 cycles | sign-off bench, r22 / r19 / r16 |
