@@ -141,7 +141,7 @@ the other test inputs, so the enable's own paths to the 19,955 scan flops
 and both lane clock gates are timed too. On the layout of r15 capture mode
 met setup by 4.321 ns at SS and hold by 10.7 ps at FF (estimate), and
 scan_en's paths met hold by 30.8 ps (r16b); on release 1.1's layout the
-release run gives 4.379 ns and 9.9 ps (r19), and on the 1.2 candidate's
+release run gives 4.379 ns and 9.9 ps (r19), and on release 1.2's
 the recording run +4.381 ns and +10.4 ps (r22). The capture edge is timed at
 100 MHz only, not at the mission period. The scan-shift simulation, on
 zero-delay cell models, checks only the chains' connections and
@@ -155,7 +155,7 @@ the clock tree and the repairs. The floorplan check measures each unit's
 registers, clock gates and macro wrappers against its region and fails
 when one strays; a moved pin and a moved unit make it fail. Three plans
 were judged at global route before release 1.1's was chosen (r17), and
-eight attempts on it before the 1.2 candidate's (r21).
+eight attempts on it before release 1.2's (r21).
 
 The release run of 1.1 catches 27 of 30 mutants in the default draw and 19
 of 20 in its control draw, with survivors 17, 18, 22 and 101, as on commit
