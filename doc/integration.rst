@@ -16,12 +16,11 @@ the inner corner. Every figure below that rests on the SRAMs' typical-only
 timing views (slack, insertion delay, skew, power and IR drop) is an
 estimate. Figures name the run that made them.
 
-These notes describe release 1.2's candidate on the main branch: release
-1.1's RTL, outline, pins and LEF on a new layout, signed off by its
-recording run (r22) but not yet by a release run. Its Liberty views,
-insertion delays and IR figures differ from 1.1's, and sections 3.2 and
-6.3 give both. Until 1.2 is released, a chip takes release 1.1's views
-and notes from commit ae09d8f.
+These notes describe release 1.2, commit 353d82f, signed off by its
+release run (r23): release 1.1's RTL, outline, pins and LEF on a new
+layout. A chip takes release 1.2's views from that commit. Its Liberty
+views, insertion delays and IR figures differ from 1.1's (commit ae09d8f),
+and sections 3.2 and 6.3 give both.
 
 ``make views`` builds the hand-off views from the final layout, and every
 clean rebuild by ``make signoff`` builds and checks them. The abstract and
@@ -189,9 +188,15 @@ The block's port budgets count from the mean clock arrival at its
 registers, and are given below in ns. Against the edge at the clk pin,
 which is what the model sees, each budget is later by the insertion delay.
 The delivered SDC gives every budget as a number, with the register clock
-pin nearest the mean arrival as reference. Counted from the edge at the
-clk pin and with the 10 ps hold uncertainty, the inputs must be held for
-up to 192 ps at SS and 127 ps at FF (r12, estimates).
+pin nearest the mean arrival as reference.
+
+Counted from the edge at the clk pin, the delivered models of release 1.2
+ask the inputs to be held, at zero clock and data slew, for up to
+211.1 ps at SS, on trk_data[9] for falling data (trk_data[49] and
+trk_valid 199.4 ps), and 140.4 ps at FF, on trk_data[9]. The constraints
+grow with the clock's slew at the pin and are estimates. They leave out
+the block's 10 ps hold uncertainty, so the top's own uncertainty adds to
+them.
 
 ==================  =============  =============
 Ports               Input delay    Output delay
@@ -246,19 +251,20 @@ leaves arbitrary state in every register, res_valid included.
 Scan has eight chains, shifted at 100 MHz with test_mode and scan_en high
 and both clocks in phase. test_mode holds both reset synchronizers
 released. scan_out is held low while test_mode is low, and the system must
-hold test_mode, scan_en and scan_in low in func mode. The chains of r08 are
-listed below.
+hold test_mode, scan_en and scan_in low in func mode. The chains of
+release 1.2's layout are listed below.
 
 =========  ===========  ============  =======  ==================================
 Chain      Input        Output        Flops    Notes
 =========  ===========  ============  =======  ==================================
-0          scan_in[0]   scan_out[0]   2,494    reg_clk flops first, then a
-                                               lockup latch and clk flops
-1 to 6     scan_in[n]   scan_out[n]   2,494    clk flops
-7          scan_in[7]   scan_out[7]   2,495    clk flops
+0          scan_in[0]   scan_out[0]   2,626    82 reg_clk flops first, then a
+                                               lockup latch and 2,544 clk flops
+1, 3, 4,   scan_in[n]   scan_out[n]   2,626    clk flops
+6
+2, 5, 7    scan_in[n]   scan_out[n]   2,627    clk flops
 =========  ===========  ============  =======  ==================================
 
-The 19,953 scan flops are every register but the six with asynchronous
+The 21,011 scan flops are every register but the six with asynchronous
 clear, which form the two-register chains of the three reset
 synchronizers. Each scan flop passes its state inverted to the next, and
 the lockup latch does not invert. The chain order is written by the layout
@@ -274,7 +280,7 @@ Mode     test_mode  scan_en             Paths timed
 =======  =========  ==================  ===========================================
 shift    held at 1  held at 1           chains from scan_in to scan_out, and the
                                         flops' data pins
-capture  held at 1  input, 0 to 5.0 ns  as in shift, and scan_en to the 19,955
+capture  held at 1  input, 0 to 5.0 ns  as in shift, and scan_en to the 21,011
                                         scan flops and both lane clock gates
 =======  =========  ==================  ===========================================
 
@@ -285,10 +291,11 @@ of scan_en itself. The tester must change scan_en no earlier than a clock
 edge and no later than 5.0 ns after it, counted as in section 3.3, so that
 it has fallen well before the capture edge and rises only after it.
 
-On the layout of r15, capture mode met setup by 4.321 ns at SS and hold by
-10.7 ps at FF, on the same worst paths as shift mode. The worst hold path
-ends at an SRAM input and is an estimate. scan_en's own paths met setup by
-4.544 ns at SS and hold by 30.8 ps at FF (r16b). The capture edge is timed
+On release 1.2's layout the two test modes together met setup by
+4.381 ns at SS and hold by 10.4 ps at FF (r22, equal in the release run
+r23; estimates). scan_en's own paths were timed apart on release 1.0's
+layout only, where they met setup by 4.544 ns at SS and hold by 30.8 ps at
+FF (r16b). The capture edge is timed
 at the tester's 100 MHz only. A capture at the mission period, as a
 transition-fault test would need, is not constrained.
 
@@ -396,7 +403,7 @@ connects it to the block.
 
 The block drew 132.5 mW on the sign-off workload in the release run
 (r16), release 1.1 134.3 mW (r18, and the release run r19) and release
-1.2's candidate 134.5 mW (r22). These are estimates, since the SRAMs'
+1.2 134.5 mW (r22, and the release run r23). These are estimates, since the SRAMs'
 power rests on their typical view.
 
 7. Notch edges

@@ -48,8 +48,8 @@ scan_out[7:0]    out    clk        south  scan chain outputs, low in func
 -------------
 
 A beat is transferred on a rising edge of clk where trk_valid and trk_ready
-are both high. The sender holds trk_data and trk_first while trk_valid is
-high and trk_ready is low. trk_ready does not depend combinationally on
+are both high. The sender holds trk_valid, trk_data and trk_first until
+the beat is taken. trk_ready does not depend combinationally on
 trk_valid. trk_ready is low while the core is in reset, while the control
 register's enable bit is clear, and while no track bank is free.
 
@@ -125,7 +125,8 @@ a header with N above 256, the header and seed beats of an event cut during
 its seed beats, and the first beat of an incomplete track. The dropped flag
 of an event's result header is set when at least one beat was discarded
 between the header of the previous event that gave a packet and this
-event's header. DROPPED_BEATS counts every discarded beat.
+event's header, or, for the first event after a core reset, since the
+reset. DROPPED_BEATS counts every discarded beat.
 
 3. Result link
 ==============
@@ -179,9 +180,37 @@ at that edge;
 the master holds all four until it sees reg_ack. reg_ack is high for exactly
 one reg_clk cycle at the end of the access, with reg_rdata valid for a read
 (zero for a write). The port ignores reg_req in the cycle where reg_ack is
-high, and is idle again after it. An access takes at most 12 reg_clk cycles
-while the core runs. An access that meets a core reset waits, and is done
-again from the start once the core is out of reset (section 5.2).
+high, and is idle again after it. An access that meets a core reset waits,
+and is done again from the start once the core is out of reset (section
+5.2).
+
+An access takes at most
+
+.. code-block:: text
+
+   5 + floor(3 Tc / Tr) + floor((6 + w) Tc / Tr)   reg_clk cycles
+
+counted from the reg_clk edge that starts it to the reg_clk edge at which
+reg_ack is high, with or without events being fitted and sent, and with no
+reset during it. Tc and Tr are the clk and reg_clk periods, and Tc < Tr
+(specification, section 11). The port raises its request to the core at
+the third reg_clk edge after the core has dropped the acknowledge of the
+previous access, which the core does within 3 Tc of the edge that raised
+the previous reg_ack. The core raises its acknowledge within (6 + w) Tc of
+the request, and reg_ack is high at the fourth reg_clk edge after that.
+w is 0 for every register. A read of the vertex-state window also waits
+for the macro, where solver writes and result reads go first
+(specification, section 7.3), and for its read data: w is 3 when nothing
+else uses the macro, and 6 at most, since a solver write holds the macro
+for one cycle in twelve and result reads hold it for two cycles in a row at
+most. Each synchronizer is counted as taking its input at the first edge
+after a change; a change within the setup time of its first register can
+add one edge of its clock.
+
+At the rated clocks (Tr = 8.5 Tc) an access takes at most 5 cycles, and a
+window read at most 6. Every access other than a window read takes at most
+12 cycles at any Tr above Tc. A window read takes at most 12 cycles when
+Tr is at least 1.75 Tc, and at most 18 at any Tr above Tc.
 
 The registers live in the core domain. The port passes each access to the
 core through a four-phase request and acknowledge, each synchronized with
@@ -201,11 +230,13 @@ Address     Name            Type  Reset        Function
 0x0000      ID              RO    0x56540001   block identifier
 0x0004      CTRL            RW    0            bit 0 enable; bit 1 apply (write 1, reads 0)
 0x0008      STATUS          RO    see 4.4      fit and settings status
-0x000C      EVENTS          RO    0            events fitted, 32 bits, wraps
+0x000C      EVENTS          RO    0            events fitted, 32 bits, wraps; an event
+                                               counts when its sixth step ends
 0x0010      TURNAROUND      RO    0            largest step turnaround since reset, 16 bits,
                                                saturating
-0x0014      INTERVAL        RO    0            cycles between the last two event starts;
-                                               0 until the second start
+0x0014      INTERVAL        RO    0            cycles between the last two event starts,
+                                               32 bits, saturating; 0 until the second
+                                               start
 0x0018      SHORT_EVENTS    RO    0            events ended short, saturating at 2^32 - 1
 0x001C      DROPPED_BEATS   RO    0            beats discarded, saturating at 2^32 - 1
 0x0020+4s   BETA[s]         RW    table 4.3    staged beta of step s (s = 0 to 5), 16 bits
@@ -257,6 +288,8 @@ Bits      Field
           and by a register-port reset during which no core reset is seen
           (section 5.3)
 ========  ================================================================
+
+Other bits read as zero.
 
 4.5 Vertex-state window
 -----------------------

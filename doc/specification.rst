@@ -131,7 +131,7 @@ b terms       20      Q4        u^-1        track information vector, saturating
 vertex        24      Q8        u           x, y, z
 residual      20      Q4        u           saturating
 chi2          16      Q6        1           unsigned, saturating at 65,535
-weight        16      Q16       1           unsigned, 1.0 saturates to 65,535
+weight        16      Q16       1           unsigned, at most 65,532
 accumulator   48      Q36/Q20   u^-2/u^-1   A sums (Q36) and b sums (Q20)
 weight sum    24      Q16       1           unsigned
 covariance    24      Q12       u^2         six terms
@@ -383,9 +383,9 @@ An event starts when all of the following hold:
    its eighth step-6 row.
 
 At the event start the scheduler swaps banks, loads the pending fit settings
-into the shadow set if an apply is pending (section 8.3), and loads the eight
-seeds into the lanes. Events alternate in parity, starting with parity 0
-after a core reset.
+into the shadow set if an apply is pending (interface description, section
+4.3, Fit settings), and loads the eight seeds into the lanes. Events
+alternate in parity, starting with parity 0 after a core reset.
 
 6.2 Steps
 ---------
@@ -406,7 +406,10 @@ write.
 6.3 Budget
 ----------
 
-The step budget at 256 tracks is given below.
+The table below is the design's budget at 256 tracks, not a bound that
+the block promises. Its turnaround of 128 cycles is tighter than the 224
+cycles of section 6.2, so that an event fits in the 7,500 cycles of
+section 1.
 
 =============================================  ===========
 Phase                                          Cycles
@@ -415,7 +418,8 @@ issue: 256 reads, 4 cycles each                1,024
 drain: last read to last accumulation          48 at most
 turnaround                                     128 at most
 step                                           1,200 at most
-event: 6 steps and an event start of 24        7,224 at most
+event start: bank swap and seed load           24 at most
+event: 6 steps and the event start             7,224 at most
 =============================================  ===========
 
 7. Memories
@@ -475,6 +479,7 @@ Bit       Meaning
 1         low weight sum in this step
 2         determinant at or below its threshold in this step
 3         vertex or covariance overflow in this step
+7:4       zero
 13:8      bit 8 + s set when the candidate was singular in step s, for
           the steps up to the record's own
 15:14     zero

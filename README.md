@@ -137,12 +137,12 @@ Since release 1.0, scan test is timed in two modes beside mission mode,
 both on the tester's 100 MHz clocks in phase. Shift mode holds scan_en at 1, and since the kit's
 scan flops check D whatever SE is, it also times the functional paths into
 a capture edge. Capture mode leaves scan_en free with the 5 ns budget of
-the other test inputs, so the enable's own paths to the 19,955 scan flops
+the other test inputs, so the enable's own paths to the 21,011 scan flops
 and both lane clock gates are timed too. On the layout of r15 capture mode
 met setup by 4.321 ns at SS and hold by 10.7 ps at FF (estimate), and
 scan_en's paths met hold by 30.8 ps (r16b); on release 1.1's layout the
 release run gives 4.379 ns and 9.9 ps (r19), and on release 1.2's
-the recording run +4.381 ns and +10.4 ps (r22). The capture edge is timed at
+the recording and release runs give 4.381 ns and 10.4 ps (r22, r23). The capture edge is timed at
 100 MHz only, not at the mission period. The scan-shift simulation, on
 zero-delay cell models, checks only the chains' connections and
 polarities. The flow's own report, which leaves scan_en free, showed its
