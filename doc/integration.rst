@@ -295,9 +295,9 @@ On release 1.2's layout the two test modes together met setup by
 4.381 ns at SS and hold by 10.4 ps at FF (r22, equal in the release run
 r23; estimates). scan_en's own paths were timed apart on release 1.0's
 layout only, where they met setup by 4.544 ns at SS and hold by 30.8 ps at
-FF (r16b). The capture edge is timed
-at the tester's 100 MHz only. A capture at the mission period, as a
-transition-fault test would need, is not constrained.
+FF (r16b). The capture edge is timed at the tester's 100 MHz only. A
+capture at the mission period, as a transition-fault test would need, is
+not constrained.
 
 6. Power
 ========
@@ -403,8 +403,8 @@ connects it to the block.
 
 The block drew 132.5 mW on the sign-off workload in the release run
 (r16), release 1.1 134.3 mW (r18, and the release run r19) and release
-1.2 134.5 mW (r22, and the release run r23). These are estimates, since the SRAMs'
-power rests on their typical view.
+1.2 134.5 mW (r22, and the release run r23). These are estimates, since
+the SRAMs' power rests on their typical view.
 
 7. Notch edges
 ==============
