@@ -267,6 +267,23 @@ overflow-units-bad: $(BUILD)/5_1_grt.odb
 	@grep "FAIL" $(BUILD)/logs/overflow_bad.log
 	@echo "overflow-units-bad: the script failed, as it must"
 
+# Windows of the die that sampled DRC draws checked. The sign-off command
+# checks a fifth of the die's 10 um windows in each draw; draws with other
+# seeds run as `signoff run signoff/titanite_vtx.toml --only drc --seed N
+# --out build/signoff/drc_sN`, and this counts the windows that they cover
+# together, in the order given.
+DRC_DRAWS ?= $(sort $(wildcard build/signoff/drc_s*))
+.PHONY: drc-windows drc-windows-bad
+drc-windows:
+	$(PYTHON) scripts/drc_windows.py $(DRC_DRAWS)
+
+drc-windows-bad:
+	@mkdir -p build
+	@if $(PYTHON) scripts/drc_windows.py --bad spread_vias $(firstword $(DRC_DRAWS)) > build/drc_windows_bad.log 2>&1; then \
+	  cat build/drc_windows_bad.log; echo "drc-windows-bad: a clip spread over two windows was placed"; exit 1; fi
+	@grep "fits 0 grid cells" build/drc_windows_bad.log
+	@echo "drc-windows-bad: the script failed, as it must"
+
 # Supply feed points under the chip's bump array, written as the sign-off
 # configuration's [power] sources. The nominal placement is offset (0, 0), R0.
 BUMP_DX     ?= 0

@@ -220,6 +220,7 @@ and the early sign-off run on the placed DEF.
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/views` |
 | `make pictures` | the placed and routed layout pictures in `doc/images` |
 | `make overflow-units` | the units whose nets use the global-route edges over the adjusted capacity, by place |
+| `make drc-windows` | the windows of the die that the DRC draws in `build/signoff/drc_s*` checked together, and those never checked (Python with the klayout module) |
 | `make unit-table` | cells, registers, buffers, inverters and area of the synthesized netlist by unit |
 | `make own-checks` | scan-shift simulation, four-state reset check, lane registers behind closed lane gates, clock and cell-share targets |
 | `make ci` | the checks above |
