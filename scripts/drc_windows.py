@@ -14,20 +14,23 @@ script places each clip on the grid of windows that divides the die:
   clip, and is divided into ceil(width / 10 um) columns and ceil(height /
   10 um) rows of equal size. A cell that the outline does not overlap lies
   in the notch and holds nothing to check.
-* A clip's place is the box of its via shapes (V1 to V8). That box must lie
-  within --margin um of exactly one grid cell, since the clip keeps the
-  vias that touch its window and a via is far smaller than the margin.
+* A clip's place is the box of its via shapes (V1 to V8), or, in a clip
+  without vias (a window that a black-box macro fills but for a cell or
+  two), the box of its gate shapes. That box must lie within --margin um of
+  exactly one grid cell: a clip keeps whole shapes that touch its window,
+  and a via or a gate is far smaller than the margin, where a wire or a
+  rail may run far beyond the window.
 
 It prints, for each draw in the order given, the windows it checked, how
 many were new, and the running total; then the total of distinct windows
 against the grid, and the cells never checked, split into those in the
-notch and the rest.
+notch and those inside the outline.
 
 With --bad spread_vias, the first clip gets one more V1 shape in the window
 diagonally across the die from its own, which the script must refuse.
 
 It exits 1 when a folder has no clip, when a clip cannot be read or has no
-via shape, when a clip's box fits no grid cell or several, when two clips
+via and no gate shape, when a clip's box fits no grid cell or several, when two clips
 of one draw fall on the same cell, and when the clips of several draws
 disagree on the die.
 """
@@ -43,6 +46,7 @@ import klayout.db as kdb
 # GDS layers of the via levels V1 to V8 and of the boundary, in the ASAP7
 # platform's layer map.
 VIA_LAYERS = (21, 25, 35, 45, 55, 65, 75, 85)
+GATE_LAYER = 7
 BOUNDARY_LAYER = 235
 WINDOW_UM = 10.0
 
@@ -66,6 +70,7 @@ def read_clip(path, bad=False):
     die = None
     outline = None
     vias = kdb.Box()
+    gates = kdb.Box()
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         box = top.dbbox_per_layer(index)
@@ -81,9 +86,11 @@ def read_clip(path, bad=False):
                 shapes.next()
         elif info.layer in VIA_LAYERS:
             vias = vias + top.bbox_per_layer(index)
+        elif info.layer == GATE_LAYER:
+            gates = gates + top.bbox_per_layer(index)
     if die is None:
         fail(f"{path}: no boundary shape on layer {BOUNDARY_LAYER}")
-    if bad:
+    if bad and not vias.empty():
         # One more via, mirrored about the die's centre from the clip's own.
         centre = vias.center()
         mirrored = kdb.Point(int(2 * die.center().x / layout.dbu) - centre.x,
@@ -92,7 +99,9 @@ def read_clip(path, bad=False):
         top.shapes(layout.layer(VIA_LAYERS[0], 0)).insert(extra)
         vias = vias + extra
     if vias.empty():
-        fail(f"{path}: no via shape on V1 to V8")
+        vias = gates
+    if vias.empty():
+        fail(f"{path}: no via shape on V1 to V8 and no gate shape")
     return outline, layout.dbu, die, vias.to_dtype(layout.dbu)
 
 
@@ -165,9 +174,9 @@ def main():
                 missing.append((column, row))
     print(f"drc_windows: grid {columns} x {rows} = {total} windows of {width:.3f} x {height:.3f} um")
     print(f"drc_windows: {len(covered)} of {total} windows checked in {len(args.draws)} draws, "
-          f"{len(covered)} of the {total - len(in_notch)} that hold layout")
+          f"{len(covered)} of the {total - len(in_notch)} inside the outline")
     print(f"drc_windows: {len(in_notch)} unchecked windows lie in the notch, outside the outline")
-    print(f"drc_windows: {len(missing)} unchecked windows hold layout: "
+    print(f"drc_windows: {len(missing)} unchecked windows lie inside the outline: "
           + " ".join(f"{c},{r}" for c, r in missing))
 
 
