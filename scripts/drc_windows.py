@@ -17,9 +17,10 @@ script places each clip on the grid of windows that divides the die:
 * A clip's place is the box of its via shapes (V1 to V8), or, in a clip
   without vias (a window that a black-box macro fills but for a cell or
   two), the box of its gate shapes. That box must lie within --margin um of
-  exactly one grid cell: a clip keeps whole shapes that touch its window,
-  and a via or a gate is far smaller than the margin, where a wire or a
-  rail may run far beyond the window.
+  exactly one grid cell, or the clip is refused. A clip keeps the wires and
+  cells that touch its window, so a rail, a wire or a wide cell may reach
+  far beyond it; its vias stayed within a via's size of it in every clip
+  placed so far. A clip that fits no cell or two is never guessed at.
 
 It prints, for each draw in the order given, the windows it checked, how
 many were new, and the running total; then the total of distinct windows
