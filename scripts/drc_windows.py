@@ -14,13 +14,17 @@ script places each clip on the grid of windows that divides the die:
   clip, and is divided into ceil(width / 10 um) columns and ceil(height /
   10 um) rows of equal size. A cell that the outline does not overlap lies
   in the notch and holds nothing to check.
-* A clip's place is the box of its via shapes (V1 to V8), or, in a clip
-  without vias (a window that a black-box macro fills but for a cell or
-  two), the box of its gate shapes. That box must lie within --margin um of
-  exactly one grid cell, or the clip is refused. A clip keeps the wires and
-  cells that touch its window, so a rail, a wire or a wide cell may reach
-  far beyond it; its vias stayed within a via's size of it in every clip
-  placed so far. A clip that fits no cell or two is never guessed at.
+* A clip's place is the box of its via shapes (V1 to V8). That box must
+  lie within --margin um of exactly one grid cell, or the clip is refused.
+  A clip keeps the wires and cells that touch its window, so a rail, a wire
+  or a wide cell may reach far beyond it; its vias stayed within a via's
+  size of it in every clip placed so far.
+* A clip without vias, which holds a cell or two and no wire, cannot be
+  placed that way. Such clips lay at the notch's edges and at its corner on
+  the east edge, where a cell can touch a window that is otherwise in the
+  notch, and one of them fell on a grid cell that another clip of its draw
+  had taken. They are listed as not placed and add nothing to the count,
+  which therefore can only be too low.
 
 It prints, for each draw in the order given, the windows it checked, how
 many were new, and the running total; then the total of distinct windows
@@ -31,9 +35,9 @@ With --bad spread_vias, the first clip gets one more V1 shape in the window
 diagonally across the die from its own, which the script must refuse.
 
 It exits 1 when a folder has no clip, when a clip cannot be read or has no
-via and no gate shape, when a clip's box fits no grid cell or several, when two clips
-of one draw fall on the same cell, and when the clips of several draws
-disagree on the die.
+via and no gate shape, when a clip's via box fits no grid cell or several,
+when two placed clips of one draw fall on the same cell, and when the
+clips of several draws disagree on the die.
 """
 
 import argparse
@@ -99,10 +103,10 @@ def read_clip(path, bad=False):
         extra = kdb.Box(mirrored.x - 40, mirrored.y - 40, mirrored.x + 40, mirrored.y + 40)
         top.shapes(layout.layer(VIA_LAYERS[0], 0)).insert(extra)
         vias = vias + extra
-    if vias.empty():
-        vias = gates
-    if vias.empty():
+    if vias.empty() and gates.empty():
         fail(f"{path}: no via shape on V1 to V8 and no gate shape")
+    if vias.empty():
+        return outline, layout.dbu, die, None
     return outline, layout.dbu, die, vias.to_dtype(layout.dbu)
 
 
@@ -132,6 +136,7 @@ def main():
     args = parser.parse_args()
 
     covered = set()
+    unplaced = []
     grid = None
     die_seen = None
     for draw in args.draws:
@@ -143,6 +148,9 @@ def main():
         for clip in clips:
             bad = args.bad == "spread_vias" and not covered and not cells_of_draw
             outline, dbu, die, box = read_clip(clip, bad)
+            if box is None:
+                unplaced.append(str(clip))
+                continue
             key = (round(die.left, 4), round(die.bottom, 4), round(die.right, 4), round(die.top, 4))
             if die_seen is None:
                 die_seen = key
@@ -157,7 +165,8 @@ def main():
             cells_of_draw.add(cells[0])
         new = cells_of_draw - covered
         covered |= cells_of_draw
-        print(f"drc_windows: {draw}: {len(cells_of_draw)} windows, {len(new)} new, {len(covered)} in all")
+        print(f"drc_windows: {draw}: {len(clips)} windows, {len(cells_of_draw)} placed, "
+              f"{len(new)} new, {len(covered)} in all")
 
     columns, rows, width, height, die, outline, dbu = grid
     total = columns * rows
@@ -176,6 +185,8 @@ def main():
     print(f"drc_windows: grid {columns} x {rows} = {total} windows of {width:.3f} x {height:.3f} um")
     print(f"drc_windows: {len(covered)} of {total} windows checked in {len(args.draws)} draws, "
           f"{len(covered)} of the {total - len(in_notch)} inside the outline")
+    print(f"drc_windows: {len(unplaced)} clips without vias not placed and not counted: "
+          + " ".join(unplaced))
     print(f"drc_windows: {len(in_notch)} unchecked windows lie in the notch, outside the outline")
     print(f"drc_windows: {len(missing)} unchecked windows lie inside the outline: "
           + " ".join(f"{c},{r}" for c, r in missing))
