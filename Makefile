@@ -271,11 +271,12 @@ overflow-units-bad: $(BUILD)/5_1_grt.odb
 # checks a fifth of the die's 10 um windows in each draw; draws with other
 # seeds run as `signoff run signoff/titanite_vtx.toml --only drc --seed N
 # --out build/signoff/drc_sN`, and this counts the windows that they cover
-# together, in the order given.
+# together, in the order given, and with the routed GDS those that hold
+# cells.
 DRC_DRAWS ?= $(sort $(wildcard build/signoff/drc_s*))
 .PHONY: drc-windows drc-windows-bad
 drc-windows:
-	$(PYTHON) scripts/drc_windows.py $(DRC_DRAWS)
+	$(PYTHON) scripts/drc_windows.py $(if $(wildcard $(BUILD)/6_final.gds),--layout $(BUILD)/6_final.gds) $(DRC_DRAWS)
 
 drc-windows-bad:
 	@mkdir -p build

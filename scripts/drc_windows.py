@@ -29,7 +29,11 @@ script places each clip on the grid of windows that divides the die:
 It prints, for each draw in the order given, the windows it checked, how
 many were new, and the running total; then the total of distinct windows
 against the grid, and the cells never checked, split into those in the
-notch and those inside the outline.
+notch and those inside the outline. With --layout, the routed GDS of the
+same layout, it also splits the windows inside the outline into those
+that hold standard cells (a gate shape inside the window) and those that
+hold only wires and the supply grid, over the macros, and counts the
+checked ones of each.
 
 With --bad spread_vias, the first clip gets one more V1 shape in the window
 diagonally across the die from its own, which the script must refuse.
@@ -128,11 +132,40 @@ def grid_cells(die, box, margin):
     return cells, columns, rows, width, height
 
 
+def windows_with_cells(path, die, columns, rows, width, height):
+    """Return the grid cells of the routed GDS with a gate shape inside."""
+    layout = kdb.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        fail(f"{path}: cannot be read: {error}")
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        fail(f"{path}: {len(tops)} top cells, one expected")
+    top = tops[0]
+    gate = layout.find_layer(GATE_LAYER, 0)
+    if gate is None:
+        fail(f"{path}: no gate layer; the cells are not merged")
+    inset = 0.01
+    found = set()
+    for column in range(columns):
+        for row in range(rows):
+            cell = kdb.DBox(die.left + column * width + inset, die.bottom + row * height + inset,
+                            die.left + (column + 1) * width - inset,
+                            die.bottom + (row + 1) * height - inset)
+            if not top.begin_shapes_rec_overlapping(gate, cell.to_itype(layout.dbu)).at_end():
+                found.add((column, row))
+    if not found:
+        fail(f"{path}: no gate shape in any window")
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("draws", nargs="+", help="sign-off output folders of DRC draws")
     parser.add_argument("--margin", type=float, default=0.8, help="um around a window")
     parser.add_argument("--bad", choices=["spread_vias"], help="spoil the first clip")
+    parser.add_argument("--layout", help="routed GDS of the layout, to tell windows with cells")
     args = parser.parse_args()
 
     covered = set()
@@ -190,6 +223,15 @@ def main():
     print(f"drc_windows: {len(in_notch)} unchecked windows lie in the notch, outside the outline")
     print(f"drc_windows: {len(missing)} unchecked windows lie inside the outline: "
           + " ".join(f"{c},{r}" for c, r in missing))
+    if args.layout:
+        with_cells = windows_with_cells(args.layout, die, columns, rows, width, height)
+        inside = [(c, r) for c in range(columns) for r in range(rows) if (c, r) not in in_notch]
+        cells_in = [k for k in inside if k in with_cells]
+        bare_in = [k for k in inside if k not in with_cells]
+        print(f"drc_windows: {len(cells_in)} windows inside the outline hold cells, "
+              f"{sum(1 for k in cells_in if k in covered)} of them checked")
+        print(f"drc_windows: {len(bare_in)} hold wires and the grid only, "
+              f"{sum(1 for k in bare_in if k in covered)} of them checked")
 
 
 if __name__ == "__main__":
