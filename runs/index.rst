@@ -273,6 +273,17 @@ not produce the figure.
      - R1 2 edges; others 9 to 76
      - 0
      - -
+   * - r25_drc_draws_views
+     - fada34c (layout of 353d82f)
+     - release 1.2 rebuilt to GDS and views; 17 DRC draws, 451 of 603
+       windows; hold constraints and chains read from the views and the
+       chain order
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
 
 2. Recorded figures
 ===================

@@ -57,9 +57,10 @@ are those of 1.1; the Liberty views, the insertion delays and the IR
 figures are the new layout's (integration notes, sections 3.2 and 6.3).
 The project's own checks passed in the recording run's target, and the
 worst bump offsets were measured on this layout, including the vertex
-state's own (r22). Also open on it: DRC ran on 295 of the 713 windows in
-three draws (r23, r24), and the worst bump offsets rest on derivations and seven
-measured offsets, not on a scan of every offset.
+state's own (r22). Also open on it: DRC ran on 451 of the 603 windows
+inside the outline in 17 draws, all clean, not on all (r23, r24, r25;
+`make drc-windows` lists the rest), and the worst bump offsets rest on
+derivations and seven measured offsets, not on a scan of every offset.
 
 Release 1.0 is commit 44e2521, signed off with the release bars in record
 r16; its layout held only two of nine units in their regions. Release 1.1
@@ -118,7 +119,7 @@ typical-only SRAM views are estimates.
 | SLVT share | 25% of cells at most | 7.41% | 6.38% | 9.93% | make targets, r22 / r19 / r16 |
 | Static IR drop, nominal bump offset | 3% per rail | 1.39% VDD, 1.75% VSS (estimate) | 1.39% VDD, 1.75% VSS (estimate) | 1.38% VDD, 1.75% VSS (estimate) | sign-off ir, r22 / r19 / r16 |
 | Static IR drop, worst bump offset | 3% per rail | 2.67% VDD, 2.52% VSS (estimate) | 2.66% VDD, 2.52% VSS (estimate) | 2.64% VDD, 2.49% VSS (estimate) | sign-off ir on copies, r22 / r18 and r20 / r16 |
-| DRC and LVS | clean | clean | clean; three more DRC draws also clean (r20) | clean; a second DRC draw also clean (r15) | sign-off drc, lvs, r22 / r19 / r16 |
+| DRC and LVS | clean | clean; 16 more DRC draws also clean, 451 of 603 windows in all (r24, r25) | clean; three more DRC draws also clean (r20) | clean; a second DRC draw also clean (r15) | sign-off drc, lvs, r22 / r19 / r16 |
 | Router markers | none | 0 (sign-off check), 0 (flow's router) | 0 (sign-off check), 0 (flow's router) | 0, 0 | sign-off routing and flow, r22 / r19 / r16 |
 | Global route | no edge over the adjusted capacity | **8 edges over it, 0 short of tracks: open** | **41 edges over it, 0 short of tracks: open** | 1 edge over it, in the reserve | flow, r21 / r19 / r16 |
 | Power on the workload | - | 134.5 mW (estimate) | 134.3 mW (estimate) | 132.5 mW (estimate) | sign-off power, r22 / r19 / r16 |
