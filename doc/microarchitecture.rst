@@ -132,6 +132,16 @@ writes the vertex (section 2.4) and its vertex-state row (``vs_we``,
 eighth write, and keeps each candidate's singular history for the status
 field.
 
+The hand-over is the first cycle that shows the lanes idle. sched raises
+``sol_start`` in the next cycle, and the solver starts its first candidate
+two cycles after ``sol_start``, its eighth 7 x 12 cycles later, and pulses
+``sol_done`` 23 cycles after that. The next step's first read follows in
+the cycle after ``sol_done``. None of this depends on the tracks or the
+data, so the turnaround of each step but the sixth (specification, section
+6.2) is 3 + 7 x 12 + 23 + 1 = 111 cycles, and the sixth step's, which ends
+at ``sol_done``, is 110. After any whole event the TURNAROUND register
+(interface description, section 4.2) reads 111.
+
 2.7 sched to res_tx
 -------------------
 

@@ -28,6 +28,13 @@ module titanite_vtx_tb;
   localparam logic [31:0] ID_VALUE           = 32'h5654_0001;
   localparam int          ACCESS_CYCLES      = 12;
   localparam int          TURNAROUND_MAX     = 224;
+  // The turnaround that the design gives every step but the sixth, whatever
+  // the tracks (microarchitecture description, section 2.6): the hand-over
+  // cycle, sol_start, the solver's first phase, seven candidate intervals of
+  // 12 cycles, the eighth candidate's 23 cycles to sol_done and the next
+  // step's first read. The sixth step's is one cycle shorter, so after any
+  // whole event TURNAROUND reads this value.
+  localparam int          TURNAROUND_CYCLES  = 3 + 7 * 12 + 23 + 1;
   localparam longint      EVENT_CYCLES_MAX   = 7500;
   localparam int          ISSUE_CYCLES_256   = 6 * 256 * 4;
 
@@ -785,7 +792,9 @@ module titanite_vtx_tb;
     reg_expect(ADDR_DROPPED_BEATS, dropped, "DROPPED_BEATS");
     reg_read(ADDR_TURNAROUND, value);
     if (events > 0 && (value == 0 || value > TURNAROUND_MAX))
-      fail($sformatf("TURNAROUND is %0d", value));
+      fail($sformatf("TURNAROUND is %0d, over the bound of %0d", value, TURNAROUND_MAX));
+    if (events > 0 && value != TURNAROUND_CYCLES)
+      fail($sformatf("TURNAROUND is %0d, the design gives %0d", value, TURNAROUND_CYCLES));
     reg_read(ADDR_INTERVAL, value);
     if (events > 1 && value == 0) fail("INTERVAL is 0 after two events");
   endtask
