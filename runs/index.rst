@@ -284,6 +284,16 @@ not produce the figure.
      - -
      - 0
      - -
+   * - r26_turnaround_check
+     - 71c0234
+     - bench checks TURNAROUND at 111 cycles; an inverted count enable
+       fails 9 of 12 bench runs; CI and the gate-level bench pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 2. Recorded figures
 ===================
