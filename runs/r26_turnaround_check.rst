@@ -65,6 +65,8 @@ built from 71c0234, whose RTL, constraints and flow are those of release
 3. Open
 =======
 
-The saturation term of the same condition (``turnaround != 16'hFFFF``)
-cannot change any output: the turnaround is fixed at 111 cycles, so the
-counter never comes near 65,535. No bench run can show a fault in it.
+A fault that leaves the saturation term of the same condition
+(``turnaround != 16'hFFFF``) always true changes no output: the
+turnaround is fixed at 111 cycles, so the counter never comes near
+65,535, and no bench run can show such a fault. A fault that makes the
+term false stops the count and fails the new check.
